@@ -40,8 +40,9 @@ KEY_scan := $(OUT)/pdn.key $(COMMON) $(CONSTRAINTS) flow/scan.tcl
 KEY_place := $(OUT)/scan.key $(COMMON) $(CONSTRAINTS) flow/place.tcl flow/scan_stitch.tcl
 KEY_cts := $(OUT)/place.key $(COMMON) $(CONSTRAINTS) flow/cts.tcl
 KEY_groute := $(OUT)/cts.key $(COMMON) $(CONSTRAINTS) flow/groute.tcl
-KEY_droute := $(OUT)/groute.key $(COMMON) $(CONSTRAINTS) flow/droute.tcl flow/eco.tcl flow/extraction.tcl
-KEY_final := $(OUT)/droute.key $(COMMON) flow/final.tcl
+KEY_droute := $(OUT)/groute.key $(COMMON) $(CONSTRAINTS) flow/droute.tcl
+KEY_eco := $(OUT)/droute.key $(COMMON) $(CONSTRAINTS) flow/eco.tcl flow/extraction.tcl flow/extract.tcl
+KEY_final := $(OUT)/eco.key $(COMMON) flow/final.tcl
 
 $(OUT)/%.key: FORCE | $(OUT)/reports $(OUT)/logs
 	@flow/key $@ $(KEY_$*)
@@ -55,7 +56,8 @@ $(OUT)/place.key: $(OUT)/scan.key
 $(OUT)/cts.key: $(OUT)/place.key
 $(OUT)/groute.key: $(OUT)/cts.key
 $(OUT)/droute.key: $(OUT)/groute.key
-$(OUT)/final.key: $(OUT)/droute.key
+$(OUT)/eco.key: $(OUT)/droute.key
+$(OUT)/final.key: $(OUT)/eco.key
 
 $(OUT)/reports $(OUT)/logs:
 	mkdir -p $@
@@ -73,16 +75,14 @@ $(OUT)/place.odb: $(OUT)/place.key | $(OUT)/scan.odb
 $(OUT)/cts.odb: $(OUT)/cts.key | $(OUT)/place.odb
 $(OUT)/groute.odb: $(OUT)/groute.key | $(OUT)/cts.odb
 $(OUT)/droute.odb: $(OUT)/droute.key | $(OUT)/groute.odb
-$(OUT)/final.odb: $(OUT)/final.key | $(OUT)/droute.odb
+$(OUT)/eco.odb: $(OUT)/eco.key | $(OUT)/droute.odb
+$(OUT)/final.odb: $(OUT)/final.key | $(OUT)/eco.odb
 
 $(OUT)/%.odb:
 	$(OPENROAD) flow/$*.tcl > $(OUT)/logs/$*.log 2>&1 || (tail -20 $(OUT)/logs/$*.log; exit 1)
 
 synth: $(OUT)/synth.v
-floorplan macros pins pdn scan place cts groute droute final: %: $(OUT)/%.odb
-
-# The ECO on the routed database runs in the detailed route stage's session and saves eco.odb.
-eco: $(OUT)/droute.odb
+floorplan macros pins pdn scan place cts groute droute eco final: %: $(OUT)/%.odb
 
 # The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell layouts.
 gds: $(OUT)/final.odb

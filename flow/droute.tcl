@@ -22,6 +22,3 @@ check_antennas -report_file $reports/droute_antennas.txt
 estimate_parasitics -global_routing
 report_stage droute
 save_stage droute
-
-# ECO
-source flow/eco.tcl

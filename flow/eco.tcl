@@ -1,8 +1,15 @@
-# The repair runs in the detailed route stage's session. Read back from the database, the pin stubs on
-# macro pins and ports stop the detailed router with DRT-1010 (a non-orthogonal wire), although the DEF
-# shows them orthogonal, and rerouting those nets as well left 670,000 violations after two rounds.
+# ECO
+# The repair runs in a session of its own on the routed database. Earlier versions ran in the detailed
+# route stage's session, because a session that read the routed database back stopped the detailed router
+# on pin stubs (DRT-1010, a non-orthogonal wire). Those stubs came from extract_parasitics, which
+# rewrites every wire and drops the router's patches (see flow/extraction.tcl); extraction now runs
+# apart, and the routed database is read back unchanged.
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage droute
 source flow/extraction.tcl
 set block [ord::get_db_block]
+set patch_nets [nets_with_patches]
 
 # PARASITICS
 # The routed wires are extracted with the kit's nominal rules, and capacitance is scaled by 1.12 at the
@@ -10,9 +17,7 @@ set block [ord::get_db_block]
 # from placement, since the antenna diodes left guides that no longer reach every pin (RSZ-0074).
 proc read_extracted {} {
   global reports
-  restore_kit_cuts
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $reports/eco_nominal.spef
+  extract_apart $reports/eco_nominal.spef
   set text [read [set file [open $reports/eco_nominal.spef]]]
   close $file
   foreach corner {slow fast} {
@@ -133,4 +138,5 @@ eco_round 2
 report_stage eco
 
 global_connect
+check_patches $patch_nets eco
 save_stage eco
