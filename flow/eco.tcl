@@ -74,6 +74,77 @@ proc clear_congested_guides {} {
   return $cleared
 }
 
+# ELECTRICAL
+# repair_design judges each net that it could buffer on its own estimate of the wire, so a net whose
+# route runs far round the macros keeps the slew or capacitance that extraction gives it: in run C the
+# BIST address to the bank pins' buffers (a buf_4 at x = 556 um driving 9 loads out to x = 1,840 um,
+# 2.87 ns against 2.51 ns at the slow corner) and a capture flop's output (459 fF against 300 fF).
+# Here every pin that the extracted wires put over its slew or capacitance limit has its driver
+# resized: a buffer or inverter to four times its drive or the largest there is, any other cell to
+# its next drive. The nets of resized cells are routed again like any other changed net.
+proc stronger_cell {name} {
+  if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells */${base}_*] {
+    set cell_name [get_property $cell name]
+    if {[regexp "^${base}_(\[0-9\]+)\$" $cell_name -> other] && $other > $size && $cell_name ne "sg13g2_buf_1"} {
+      lappend sizes $other
+    }
+  }
+  if {![llength $sizes]} {
+    return ""
+  }
+  set sizes [lsort -integer -unique $sizes]
+  set pick [lindex $sizes 0]
+  if {[regexp {^sg13g2_(buf|inv)$} $base]} {
+    foreach other $sizes {
+      if {$other <= 4 * $size} {
+        set pick $other
+      }
+    }
+  }
+  return ${base}_$pick
+}
+
+proc fix_electrical {round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "eco round $round: no pin $name in the electrical report"
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    foreach d $driver {
+      dict set drivers [get_full_name [get_cells -of_objects $d]] 1
+    }
+  }
+  set resized 0
+  foreach inst [dict keys $drivers] {
+    set old [get_property [get_cells $inst] ref_name]
+    set new [stronger_cell $old]
+    if {$new eq ""} {
+      puts "eco round $round: $inst ($old) has no stronger cell"
+      continue
+    }
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$new] 0]
+    puts "eco round $round: $inst $old -> $new"
+    incr resized
+  }
+  puts "eco round $round: [dict size $drivers] drivers over a limit, $resized resized"
+}
+
 # ROUNDS
 # A changed net is estimated from placement until it is routed, which reads short where the route
 # runs around a macro, so repair never removes buffers and keeps a setup margin. In the first round
@@ -87,10 +158,12 @@ proc eco_round {round} {
   global_route -start_incremental
   if {$round == 1} {
     repair_design -slew_margin 10 -cap_margin 10
+    fix_electrical $round
     repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 200 -setup_margin 0.1
     repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
   } else {
     repair_design -slew_margin 10 -cap_margin 10
+    fix_electrical $round
     repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning -max_passes 200 \
       -setup_margin 0.05
   }
@@ -125,12 +198,12 @@ proc eco_round {round} {
   report_stage eco_$round
 }
 
-# Antenna repair hangs diodes on the nets that it reroutes, and in run C they took nine drivers past the
-# fanout limit of 8 after the ECO. Repair here keeps two loads free on every net.
+# A fanout limit of 6 here, to keep two loads free for antenna diodes, buffered 5,058 nets in run F's
+# first attempt and left 905 endpoints failing setup, so the library's limit of 8 stands; the second
+# round repairs any driver that the diodes take past it.
 set_thread_count 8
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use sg13g2_buf_1
-set_max_fanout 6 [current_design]
 eco_round 1
 eco_round 2
 
