@@ -20,6 +20,24 @@ proc read_extracted {} {
   extract_apart $reports/eco_nominal.spef
   set text [read [set file [open $reports/eco_nominal.spef]]]
   close $file
+  # After run F's first round the extraction wrote the clock port's net with an empty connection list,
+  # which the SPEF reader refuses. Such a net is named here with its connections in this session, and
+  # left out of the SPEF, so that it is estimated from placement.
+  set empty [regexp -all -inline {\n\*D_NET (\*[0-9]+) [^\n]*\n\*CONN\n\*CAP} $text]
+  foreach {all id} $empty {
+    set name $id
+    regexp -line "^\\$id (\\S+)\$" $text -> name
+    set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+    if {$net ne "NULL"} {
+      puts "eco: $name has no connection in the SPEF; here it has [llength [$net getBTerms]] ports and [llength [$net getITerms]] pins, wire [$net getWire]"
+    } else {
+      puts "eco: $name has no connection in the SPEF and is not found here"
+    }
+    if {![regsub "\n\\*D_NET \\$id \[^\n\]*\n\\*CONN\n\\*CAP\n(\[^*\]\[^\n\]*\n)*\\*RES\n(\[^*\]\[^\n\]*\n)*\\*END\n" \
+        $text "\n" text]} {
+      error "eco: the SPEF entry of $name could not be removed"
+    }
+  }
   foreach corner {slow fast} {
     set file [open $reports/eco_$corner.spef w]
     puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get {slow 1.12 fast 0.88} $corner] PF"]
