@@ -15,7 +15,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros pins pdn scan place check check-bad early picture clean FORCE
-.PHONY: check-scan check-scan-bad scan-shift scan-shift-bad xcheck xcheck-bad cts groute droute eco final gds clock-report
+.PHONY: check-scan check-scan-bad scan-shift scan-shift-bad xcheck xcheck-bad cts groute droute eco reconnect final gds clock-report
 .PHONY: views signoff timing-report picture-final correlate test
 
 all: place
@@ -42,7 +42,8 @@ KEY_cts := $(OUT)/place.key $(COMMON) $(CONSTRAINTS) flow/cts.tcl
 KEY_groute := $(OUT)/cts.key $(COMMON) $(CONSTRAINTS) flow/groute.tcl
 KEY_droute := $(OUT)/groute.key $(COMMON) $(CONSTRAINTS) flow/droute.tcl
 KEY_eco := $(OUT)/droute.key $(COMMON) $(CONSTRAINTS) flow/eco.tcl flow/extraction.tcl flow/extract.tcl
-KEY_final := $(OUT)/eco.key $(COMMON) flow/final.tcl
+KEY_reconnect := $(OUT)/eco.key $(COMMON) flow/reconnect.tcl flow/extraction.tcl flow/extract.tcl
+KEY_final := $(OUT)/reconnect.key $(COMMON) flow/final.tcl
 
 $(OUT)/%.key: FORCE | $(OUT)/reports $(OUT)/logs
 	@flow/key $@ $(KEY_$*)
@@ -57,7 +58,8 @@ $(OUT)/cts.key: $(OUT)/place.key
 $(OUT)/groute.key: $(OUT)/cts.key
 $(OUT)/droute.key: $(OUT)/groute.key
 $(OUT)/eco.key: $(OUT)/droute.key
-$(OUT)/final.key: $(OUT)/eco.key
+$(OUT)/reconnect.key: $(OUT)/eco.key
+$(OUT)/final.key: $(OUT)/reconnect.key
 
 $(OUT)/reports $(OUT)/logs:
 	mkdir -p $@
@@ -76,13 +78,14 @@ $(OUT)/cts.odb: $(OUT)/cts.key | $(OUT)/place.odb
 $(OUT)/groute.odb: $(OUT)/groute.key | $(OUT)/cts.odb
 $(OUT)/droute.odb: $(OUT)/droute.key | $(OUT)/groute.odb
 $(OUT)/eco.odb: $(OUT)/eco.key | $(OUT)/droute.odb
-$(OUT)/final.odb: $(OUT)/final.key | $(OUT)/eco.odb
+$(OUT)/reconnect.odb: $(OUT)/reconnect.key | $(OUT)/eco.odb
+$(OUT)/final.odb: $(OUT)/final.key | $(OUT)/reconnect.odb
 
 $(OUT)/%.odb:
 	$(OPENROAD) flow/$*.tcl > $(OUT)/logs/$*.log 2>&1 || (tail -20 $(OUT)/logs/$*.log; exit 1)
 
 synth: $(OUT)/synth.v
-floorplan macros pins pdn scan place cts groute droute eco final: %: $(OUT)/%.odb
+floorplan macros pins pdn scan place cts groute droute eco reconnect final: %: $(OUT)/%.odb
 
 # The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell layouts.
 gds: $(OUT)/final.odb

@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage eco
+load_stage reconnect
 
 # FILL
 # Plain fill cells only: the kit's decap cells break M1.b.
