@@ -9,23 +9,107 @@ source flow/extraction.tcl
 # and lacked the segment from the port to the rest of the route, so the port was open. Extraction, the
 # ECO's and sign-off's alike, then wrote the net with an empty connection list, which the SPEF reader
 # refuses (STA-1670). Routing that net again in a session of its own left the clock trunk's nets open
-# (DRT-0206). This stage extracts the ECO's database apart. Each net without a connection whose pins are
-# as in droute.odb gets its wire from droute.odb back. The stage stops if such a net has changed pins, or
-# if one is still without a connection.
+# (DRT-0206), and sign-off then found nine clock trunk and tap nets of the ECO's database open as well
+# ("no or partial parasitics"). This stage extracts the ECO's database apart and finds every net whose
+# pins do not all lie in its driver's resistor network. Each such net whose pins are as in droute.odb
+# gets its wire from droute.odb back. The stage stops if such a net has changed pins, or if one is still
+# open after that.
 proc unconnected_nets {spef} {
-  set text [read [set file [open $spef]]]
-  close $file
+  set file [open $spef]
   set names {}
-  foreach {all id} [regexp -all -inline {\n\*D_NET (\*[0-9]+) [^\n]*\n\*CONN\n\*CAP} $text] {
-    if {![regexp -line "^\\$id (\\S+)\$" $text -> name]} {
-      error "$id is not in the name map of $spef"
+  set section ""
+  set net ""
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {$section eq "map"} {
+      if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+        set map($id) [string map {\\ ""} $name]
+        continue
+      }
+      if {$line ne ""} {
+        set section ""
+      }
     }
-    lappend names [string map {\\ ""} $name]
+    switch -regexp -matchvar match -- $line {
+      {^\*NAME_MAP} {
+        set section map
+      }
+      {^\*D_NET (\S+)} {
+        set net [lindex $match 1]
+        set section conn_wait
+        set pins {}
+        set driver ""
+        array unset parent
+      }
+      {^\*CONN} {
+        set section conn
+      }
+      {^\*CAP} {
+        set section cap
+      }
+      {^\*RES} {
+        set section res
+      }
+      {^\*END} {
+        if {$net eq ""} {
+          continue
+        }
+        incr count
+        # Every pin must lie in the resistor network of the net's driver.
+        set root [expr {$driver ne "" ? $driver : [lindex $pins 0]}]
+        set open [expr {![llength $pins]}]
+        if {!$open} {
+          set root [find_root parent $root]
+          foreach pin $pins {
+            if {[find_root parent $pin] ne $root} {
+              set open 1
+              break
+            }
+          }
+        }
+        if {$open} {
+          if {![info exists map($net)]} {
+            error "$net is not in the name map of $spef"
+          }
+          lappend names $map($net)
+        }
+        set net ""
+        set section ""
+      }
+      default {
+        if {$section eq "conn" && [regexp {^\*[IP] (\S+) ([IOB])} $line -> pin direction]} {
+          lappend pins $pin
+          if {$direction eq "O" && $driver eq ""} {
+            set driver $pin
+          }
+        } elseif {$section eq "res" && [regexp {^[0-9]+ (\S+) (\S+) } $line -> from to]} {
+          set a [find_root parent $from]
+          set b [find_root parent $to]
+          if {$a ne $b} {
+            set parent($a) $b
+          }
+        }
+      }
+    }
   }
+  close $file
+  if {$count == 0} {
+    error "no net read from $spef"
+  }
+  puts "reconnect: $count nets read from $spef"
   return $names
 }
 
-# Copies a net's wire from another database of the same design, path by path.
+proc find_root {array_name node} {
+  upvar 1 $array_name parent
+  while {[info exists parent($node)]} {
+    set node $parent($node)
+  }
+  return $node
+}
+
+# Copies a net's wire from another database of the same design, operation by operation. A junction
+# refers to an earlier point by its position in the wire, so each copied point's new position is kept.
 proc restore_wire {net source_net} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -38,53 +122,74 @@ proc restore_wire {net source_net} {
   $decoder begin [$source_net getWire]
   $encoder begin $wire
   set ops 0
+  set path {}
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     incr ops
-    switch -- $op \
-      $odb::dbWireDecoder_PATH {
-        set layer [$tech findLayer [[$decoder getLayer] getName]]
-        set type [$decoder getWireType]
-        set pending_path [list $layer $type]
-      } \
-      $odb::dbWireDecoder_RULE {
-        set rule [$decoder getRule]
-        set ndr [$block findNonDefaultRule [[$rule getNonDefaultRule] getName]]
-        if {$ndr eq "NULL"} {
-          error "reconnect: no rule [[$rule getNonDefaultRule] getName] here"
-        }
-        lassign $pending_path layer type
-        $encoder newPath $layer $type [$ndr getLayerRule $layer]
-        set pending_path {}
-      } \
-      $odb::dbWireDecoder_POINT {
-        flush_path $encoder
-        lassign [$decoder getPoint] x y
-        $encoder addPoint $x $y
-      } \
-      $odb::dbWireDecoder_POINT_EXT {
-        flush_path $encoder
-        lassign [$decoder getPoint_ext] x y ext
-        $encoder addPoint $x $y $ext
-      } \
-      $odb::dbWireDecoder_TECH_VIA {
-        flush_path $encoder
-        $encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]
-      } \
-      default {
-        error "reconnect: wire operation $op of [$net getName] is not copied"
+    set id [$decoder getJunctionId]
+    if {$op == $odb::dbWireDecoder_PATH} {
+      set path [list layer [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      set from [$decoder getJunctionValue]
+      if {![info exists junction($from)]} {
+        error "reconnect: junction to $from of [$net getName] has no copied point"
       }
+      set path [list junction $junction($from) [$decoder getWireType] [$tech findLayer [[$decoder getLayer] getName]]]
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      set rule [$decoder getRule]
+      set ndr [$block findNonDefaultRule [[$rule getNonDefaultRule] getName]]
+      if {$ndr eq "NULL" || ![llength $path]} {
+        error "reconnect: rule of [$net getName] cannot be copied"
+      }
+      lappend path [$ndr getLayerRule [$tech findLayer [[$decoder getLayer] getName]]]
+      start_path $encoder $path
+      set path {}
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      set path [start_path $encoder $path]
+      lassign [$decoder getPoint] x y
+      set junction($id) [$encoder addPoint $x $y]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      set path [start_path $encoder $path]
+      lassign [$decoder getPoint_ext] x y ext
+      set junction($id) [$encoder addPoint $x $y $ext]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set path [start_path $encoder $path]
+      set junction($id) [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      set path [start_path $encoder $path]
+      # The decoder's getRect takes its results by reference, which Tcl cannot pass; the rectangle's
+      # four offsets from the last point are the wire's data at the operation and the three after it.
+      set source_wire [$source_net getWire]
+      $encoder addRect {*}[lmap offset {0 1 2 3} {$source_wire getData [expr {$id + $offset}]}]
+    } else {
+      error "reconnect: wire operation $op of [$net getName] is not copied"
+    }
   }
   $encoder end
   return $ops
 }
 
-proc flush_path {encoder} {
-  upvar 1 pending_path pending_path
-  if {[info exists pending_path] && [llength $pending_path]} {
-    lassign $pending_path layer type
-    $encoder newPath $layer $type
-    set pending_path {}
+# Starts a path that is waiting for its first point, with or without a rule.
+proc start_path {encoder path} {
+  if {![llength $path]} {
+    return {}
   }
+  lassign $path kind where type extra rule
+  if {$kind eq "layer"} {
+    # layer path: {layer LAYER TYPE ?RULE?}
+    if {$extra ne ""} {
+      $encoder newPath $where $type $extra
+    } else {
+      $encoder newPath $where $type
+    }
+  } else {
+    # junction path: {junction ID TYPE LAYER ?RULE?}
+    if {$rule ne ""} {
+      $encoder newPath $where $type $rule
+    } else {
+      $encoder newPath $where $type
+    }
+  }
+  return {}
 }
 
 proc net_terms {block name} {
@@ -112,12 +217,12 @@ for {set pass 0} {1} {incr pass} {
   extract_apart $reports/reconnect_$pass.spef
   set names [unconnected_nets $reports/reconnect_$pass.spef]
   file delete $reports/reconnect_$pass.spef
-  puts "reconnect pass $pass: [llength $names] nets without a connection in the extraction: $names"
+  puts "reconnect pass $pass: [llength $names] open nets in the extraction: $names"
   if {![llength $names]} {
     break
   }
   if {$pass == 1} {
-    error "reconnect: [llength $names] nets still without a connection: $names"
+    error "reconnect: [llength $names] nets still open: $names"
   }
   foreach name $names {
     set terms [net_terms $block $name]
