@@ -168,8 +168,8 @@ proc fix_electrical {round} {
 # runs around a macro, so repair never removes buffers and keeps a setup margin. In the first round
 # of run C, buffers of the smallest drive that repair added for fanout drove up to 0.23 pF once routed,
 # and setup went from -0.150 to -0.399 ns. Repair therefore adds no such buffer, and a second round on
-# the extracted wires buffers only for slew, capacitance, fanout and hold, and otherwise resizes cells
-# and swaps pins.
+# the extracted wires buffers only for slew, capacitance and fanout, and otherwise resizes cells and
+# swaps pins.
 proc eco_round {round} {
   global reports block
   set before [net_pins]
@@ -184,10 +184,6 @@ proc eco_round {round} {
     fix_electrical $round
     repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning -max_passes 200 \
       -setup_margin 0.05
-    # Run F's first round left hold at -0.057 ns at the fast corner, with setup at +0.049 ns after the
-    # second: the first round's hold buffers had been judged on placement estimates of the rerouted
-    # nets. The second round repairs hold on the extracted wires as well.
-    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
   }
   detailed_placement
   check_placement -verbose
