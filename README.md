@@ -9,7 +9,7 @@ IEEE 802.3br frame preemption. It is one flat block in IHP SG13G2 at 100 MHz at 
 
 ![Final placement](runs/final.png)
 
-The picture shows the final database of run C (`final_6`): the bank block in the north in facing pairs on
+The picture shows the final database of run F (`final_7`): the bank block in the north in facing pairs on
 two west-to-east channels, the control RAMs in the south with the head and tail RAMs stacked, an orange
 bar on each macro's pin edge, the placed cells in green without fill, and the clock trunk and its taps in
 red (`make picture-final`).
@@ -64,7 +64,7 @@ calls `make test`.
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops, placement and scan stitching, one checkpoint a stage under `build/gnateater/` |
-| `make gds` | clock tree, global route, detailed route with antenna repair and the ECO on extracted wires, fill, final netlist and GDS |
+| `make gds` | clock tree, global route, detailed route with antenna repair, the ECO on extracted wires (`make eco`), the reconnect stage (`make reconnect`), fill, final netlist and GDS |
 | `make views` | GDS, netlist, abstract LEF, SPEF and Liberty at each corner, and the SDC of each mode, in `build/gnateater/views/` |
 | `make signoff` | everything above, the own scripts on the final database, and `signoff run signoff/gnateater.toml` |
 | `make check`, `make check-scan` | the floorplan and scan targets held against the placed database (`SCAN_STAGE=final` for the final one) |
@@ -98,15 +98,15 @@ kit in `$PDK_ROOT`.
 ## Status
 
 - The whole flow runs from RTL to GDS with `make gds`, and `make signoff` adds the hand-off views, the
-  own scripts and the sign-off command. The first whole run (`signoff_a`, runs/route.rst) passed DRC, LVS,
-  gatesim on both netlists, IR, power, crossings, equivalence, coverage, mutants and faults.
-- `signoff_b`, on the committed clock tree, also passed structure, rtl, antenna and every check that
-  `signoff_a` passed.
-- Open: setup and hold on extracted wires, slew at the bank inputs and capacitance at the bank outputs,
-  clock slew at the typical corner at 9 sinks, and clock skew of 0.685 ns at the slow corner by the own
-  script (signoff/pending). The committed ECO stage runs one round of repair in the routing session; it
-  took setup from -1.678 to -1.367 ns in run droute_5, and no final database has been built with it yet.
-- The ECO runs in the detailed route session because the router rejects pin stubs read back from the
-  database (DRT-1010). This is a limit of the installed router, worked round in the flow.
+  own scripts and the sign-off command.
+- Run F (runs/closure_f.rst) runs the ECO as a stage of its own on run C's routed database. It
+  extracts in a child session, since `extract_parasitics` drops the detailed router's patch
+  rectangles from every wire. That loss was the cause of signoff_c's 58,470 minimum-area markers.
+- The ECO's detailed route leaves some clock nets open whose pins it did not change: the clock port's
+  net and nine trunk and tap nets in run F. The reconnect stage finds them in an extraction and takes
+  their wires back from the routed database. Why the router does this is not known.
+- The release run from a clean checkout (`make signoff` from an empty build folder) has not been made
+  with these stages. Run F's final database was built from run C's routed database, with the stages
+  after it run in a build folder of their own.
 - The locked cell limit of 62,000 is twice the 31,000 that the requirements give; sign-off's size check
   passes against it.
