@@ -39,7 +39,10 @@ The first ECO stage was a session of its own on the routed database. Two tries f
   on a macro pin or port as well left 672,811 violations after round 0 and 669,733 halfway through
   round 1, and the run was stopped.
 
-The ECO therefore runs in the routing session, after the antenna repair, and saves ``eco.odb``. Its first
+The ECO therefore ran in the routing session, after the antenna repair, and saved ``eco.odb``. Run F
+later found the cause of both stops in the ECO's own extraction, which rewrites every wire without the
+router's patches. With extraction in a child session, the ECO runs as a stage of its own on
+``droute.odb`` (runs/closure_f.rst). Its first
 version (``droute_4``, on the tree of ``cts_4``) repaired to +0.016 ns on extracted wires, but the rerouted
 database read -2.442 ns: repair had removed buffers on nets that placement estimates as short and that
 route around a macro. The stage now never removes buffers, keeps 0.1 ns of setup margin, and runs two
