@@ -40,8 +40,9 @@ The first ECO stage was a session of its own on the routed database. Two tries f
   round 1, and the run was stopped.
 
 The ECO therefore ran in the routing session, after the antenna repair, and saved ``eco.odb``. Run F
-later found the cause of both stops in the ECO's own extraction, which rewrites every wire without the
-router's patches. With extraction in a child session, the ECO runs as a stage of its own on
+later found that the ECO's own extraction rewrites every wire without the router's patches, and a
+detailed route of a ``droute.odb`` that was never extracted, read back in a fresh session, stopped on no
+pin stub. That points to the extraction as the cause of both stops; it was not shown for DRT-1010 itself. With extraction in a child session, the ECO runs as a stage of its own on
 ``droute.odb`` (runs/closure_f.rst). Its first
 version (``droute_4``, on the tree of ``cts_4``) repaired to +0.016 ns on extracted wires, but the rerouted
 database read -2.442 ns: repair had removed buffers on nets that placement estimates as short and that
