@@ -12,8 +12,10 @@ source flow/extraction.tcl
 # (DRT-0206), and sign-off then found nine clock trunk and tap nets of the ECO's database open as well
 # ("no or partial parasitics"). This stage extracts the ECO's database apart and finds every net whose
 # pins do not all lie in its driver's resistor network. Each such net whose pins are as in droute.odb
-# gets its wire from droute.odb back. The stage stops if such a net has changed pins, or if one is still
-# open after that.
+# gets its wire from droute.odb back. A restored wire can meet wires that the ECO routed since, so the
+# router's check then names every net in violation with a restored one, and those nets are routed
+# again. The stage stops if an open net has changed pins, or if open nets or such violations remain
+# after three passes.
 proc unconnected_nets {spef} {
   set file [open $spef]
   set names {}
@@ -208,20 +210,52 @@ proc net_terms {block name} {
   return [lsort $terms]
 }
 
+# Nets that the router's own check finds touching or too near one of the given nets, read from the
+# report of drt::check_drc.
+proc neighbours_in_violation {report nets} {
+  set file [open $report]
+  set found {}
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      continue
+    }
+    set names {}
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+    if {[llength $names] < 2} {
+      continue
+    }
+    set mine [lmap name $names {expr {$name in $nets ? $name : [continue]}}]
+    if {![llength $mine]} {
+      continue
+    }
+    foreach name $names {
+      if {$name ni $nets && $name ni $found} {
+        lappend found $name
+      }
+    }
+  }
+  close $file
+  return $found
+}
+
 set block [ord::get_db_block]
 set patch_nets [nets_with_patches]
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $out/droute.odb
 set routed_block [[$routed getChip] getBlock]
+set_thread_count 8
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set restored {}
 for {set pass 0} {1} {incr pass} {
   extract_apart $reports/reconnect_$pass.spef
   set names [unconnected_nets $reports/reconnect_$pass.spef]
   file delete $reports/reconnect_$pass.spef
   puts "reconnect pass $pass: [llength $names] open nets in the extraction: $names"
-  if {![llength $names]} {
-    break
-  }
-  if {$pass == 1} {
+  if {$pass == 3 && [llength $names]} {
     error "reconnect: [llength $names] nets still open: $names"
   }
   foreach name $names {
@@ -234,6 +268,31 @@ for {set pass 0} {1} {incr pass} {
       error "reconnect: $name has no wire in droute.odb"
     }
     puts "reconnect: $name takes its wire from droute.odb ([restore_wire [$block findNet $name] $source] operations)"
+    if {$name ni $restored} {
+      lappend restored $name
+    }
+  }
+  # A restored wire can meet wires that the ECO routed since (run F: two shorts and a spacing miss on
+  # Metal2 at sign-off). The router's check finds them, and the other nets are routed again.
+  drt::check_drc -output_file $reports/reconnect_drc_$pass.rpt
+  set others [neighbours_in_violation $reports/reconnect_drc_$pass.rpt $restored]
+  puts "reconnect pass $pass: [llength $others] nets in violation with a restored wire: $others"
+  if {![llength $names] && ![llength $others]} {
+    break
+  }
+  if {$pass == 3} {
+    error "reconnect: [llength $others] nets still in violation with a restored wire: $others"
+  }
+  if {[llength $others]} {
+    global_route -start_incremental
+    foreach name $others {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -verbose 1 -output_drc $reports/reconnect_route_drc.rpt
   }
 }
 odb::dbDatabase_destroy $routed
