@@ -170,10 +170,62 @@ Both ECO tries that reached a detailed route broke clock nets whose pins did not
 tap nets carry the tree's non-default rule. Why the ECO's detailed route leaves them open is not known.
 The reconnect stage mends the result and does not remove the cause.
 
-The final database of run F (``final_7``) is run F's ``eco.odb`` (the ECO of commit 3608b9a), with the
-reconnect and final stages and the GDS of commit fd90aee. It was made in a build folder of its own by
-running those two stages' scripts directly. The keys were then written with ``make``, so that the own
-scripts and the views find them current.
+The final database ``final_7`` is run F's ``eco.odb`` (the ECO of commit 3608b9a), with the reconnect
+and final stages and the GDS of commit fd90aee. It was made in a build folder of its own by running
+those two stages' scripts directly. The keys were then written with ``make``, so that the own scripts
+and the views find them current.
+
+signoff_f on final_7
+--------------------
+
+``signoff run signoff/gnateater.toml --record`` at commit 3ded8de. This was the third start on this
+database: the first stopped at the stale lock of the second, which had been stopped by hand.
+
+* Passed: design, size, structure, antenna, bench, equiv, placement, crossings, grid, parasitics, slack
+  (84 of 84 items: setup and hold in every mode and corner), corners, coverage, exceptions, constrained,
+  clocks, sdc, gatesim (24 of 24), rtl, power, macros, mutants and ir.
+* Open: electrical. One slew pin, the antenna diode ANTENNA_768/A at 2.603 ns against 2.507 ns, and
+  one capacitance pin, fanout30876/X at 670.6 fF against 600 fF, in every mode at the slow corner.
+* Failed: routing and lvs, on the same two Metal2 shorts. One short is between the restored
+  clock_tap_southwest_out and clock_macro_head_ram_out at (1390.56, 565.32) um. The other is between the
+  restored clock_tap_southeast_feed_1_out and net30872 at (2081.76, 699.25) um, with one spacing miss
+  there. Both other nets had been routed by the ECO after the wires that were restored.
+* DRC, faults and the record check had not ended when this record was written.
+
+Worst slacks in sign-off's reports on final_7, read from timing/MODE/CORNER/setup.rpt and hold.rpt:
+
+* setup: +0.149 ns at the slow corner, in func and capture, from u_buffer.stage_word[0]_reg to
+  u_egress.u_preempt_fifo.data_store[11][61]_reg;
+* hold: +0.053 ns at the fast corner, in capture, from u_port_shaper.reg_rdata[22]_reg to
+  u_port_shaper.reg_rdata[20]_reg.
+
+Shorts with restored wires
+--------------------------
+
+The reconnect stage (commit 6cb93d3) now runs ``drt::check_drc`` after it restores wires. It routes
+again every net that a violation pairs with a restored net, and then extracts again. On run F's
+``eco.odb``:
+
+.. code-block:: text
+
+   reconnect pass 0: 10 open nets in the extraction: clk clock_trunk_5_out ...
+   reconnect pass 0: 2 nets in violation with a restored wire: clock_macro_head_ram_out net30872
+   [INFO DRT-0199]   Number of violations = 0.
+   reconnect pass 1: 10 open nets in the extraction: clk clock_trunk_5_out clock_trunk_4_out
+     clock_trunk_2_out clock_tap_lower_out clock_tap_upper_out clock_tap_southeast_feed_1_out
+     clock_tap_southwest_out clock_tap_southwest_feed_1_out clock_tap_strip_out
+   reconnect pass 1: 0 nets in violation with a restored wire:
+   reconnect pass 2: 0 open nets in the extraction:
+   reconnect pass 2: 0 nets in violation with a restored wire:
+   patches: 41560 nets after reconnect, 41562 before
+
+The detailed route of two nets opened ten clock nets again, clk and three other nets among them that
+no detailed route of theirs had touched before. Every detailed route in a session that reads a routed
+database back has done this to the clock trunk and tap nets, which carry the tree's non-default rule.
+The stage restores them after each route, and its last pass runs no router.
+
+The database ``final_8`` is run F's ``eco.odb`` with the reconnect, final and GDS stages of commit
+6cb93d3, made in a third build folder in the same way as ``final_7``.
 
 Run G: hold repair in the ECO's second round
 --------------------------------------------

@@ -16,34 +16,36 @@ red (`make picture-final`).
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off run `signoff_c` on run C (started from an empty build
-folder at commit ceae4a3, continued at 76051f4 after the routed database, see runs/closure_c.rst) ended
-in SIGNOFF FAIL with 24 checks passed. The ECO on extracted wires fixed setup on most paths but rewrote
-the routing without its minimum-area patches, which fails routing and DRC, and left slack, electrical and
-antenna misses. signoff/pending lists each open item with its figure and cause. The RTL is frozen at
-commit 89ba01a (runs/rtl_freeze.rst).
+The design is **not signed off**. The last whole sign-off run, `signoff_f` on run F's final database
+`final_7` (commit 3ded8de, see runs/closure_f.rst), passed setup and hold in every mode, parasitics,
+clocks, IR, gatesim, rtl, equivalence, antenna and the design checks. It failed routing and LVS on two
+Metal2 shorts between clock wires that the reconnect stage had restored and nets that the ECO had routed
+since. Electrical is open on one slew pin and one capacitance pin. DRC, faults and the record check had
+not ended when this was written. The reconnect stage now reroutes such nets (commit 6cb93d3). Its
+database `final_8` was built, and its sign-off run had not ended when this was written. signoff/pending
+lists the open electrical item. The RTL is frozen at commit 89ba01a (runs/rtl_freeze.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all four modes, slow corner, extracted | >= 0 ns | -0.181 ns in func, capture and mbist, 7 endpoints (-1.502 ns, 946 endpoints in signoff_b) | signoff_c |
-| hold, all four modes, fast corner, extracted | >= 0 ns | passed in every mode | signoff_c |
+| setup, all four modes, slow corner, extracted | >= 0 ns | +0.149 ns worst, in func and capture (-0.181 ns in signoff_c) | signoff_f |
+| hold, all four modes, fast corner, extracted | >= 0 ns | +0.053 ns worst, in capture | signoff_f |
 | global route against extraction, same netlist | within about 0.1 ns | -0.108 ns against -0.150 ns (1.6 ns apart with the platform's layer values) | groute_7, droute_7 |
-| slew, capacitance, fanout | Liberty limits | 15 pins over on slew, 11 on capacitance; no macro pin over its limit (143 in signoff_b) | signoff_c |
-| core clock insertion delay (own script, every sink, macro pins included) | <= 3.0 ns | 2.757 ns slow, 1.308 ns fast | final_6 |
-| core clock skew (own script) | <= 0.6 ns | 0.559 ns slow, 0.356 ns fast | final_6 |
-| clock slew and port skew (sign-off) | 150 ps at typical | passed | signoff_c |
-| static IR drop at the heavier power | <= 1.6% | 0.71% (8.47 mV) on VSS, 0.67% on VDD, at 135.5 mW | signoff_c |
-| heavier power case (own script) | BIST or traffic | BIST, 1.43 times traffic | `make power` on final_6 |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches | `check_scan.tcl` on final_6 |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS | final_6 |
-| BIST, BIST loop from the TAP and every bench run on the routed netlist | pass | pass (gatesim 24 of 24) | signoff_c |
-| DRC and LVS | no marker, match | LVS match; 58,470 minimum-area markers on Metal2 to Metal4 after the ECO (0 in signoff_b) | signoff_c |
-| antenna | ratio <= 200 | 6 nets over | signoff_c |
-| RTL comparison and equivalence | pass, no retimed registers | passed, every register paired | signoff_c |
+| slew, capacitance, fanout | Liberty limits | 1 slew pin (antenna diode ANTENNA_768/A, 2.603 ns against 2.507 ns) and 1 capacitance pin (fanout30876/X, 670.6 fF against 600 fF); fanout passed; no macro pin over its limit | signoff_f |
+| core clock insertion delay (own script, every sink, macro pins included) | <= 3.0 ns | 2.739 ns slow, 1.296 ns fast | final_7 |
+| core clock skew (own script) | <= 0.6 ns | 0.549 ns slow, 0.346 ns fast | final_7 |
+| clock slew and port skew (sign-off) | 150 ps at typical | passed | signoff_f |
+| static IR drop at the heavier power | <= 1.6% | 0.71% (8.47 mV) on VSS, 0.67% on VDD, at 135 mW | signoff_f |
+| heavier power case (own script) | BIST or traffic | BIST, 136.82 mW against 95.80 mW of traffic (1.43 times) | `make power` on final_7 |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches | `check_scan.tcl` on final_7 |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS | final_7 |
+| BIST, BIST loop from the TAP and every bench run on the routed netlist | pass | pass (gatesim 24 of 24) | signoff_f |
+| DRC and LVS | no marker, match | LVS: 2 shorts on Metal2 between restored clock wires and ECO nets; DRC not ended when written | signoff_f |
+| antenna | ratio <= 200 | passed | signoff_f |
+| RTL comparison and equivalence | pass, no retimed registers | passed, every register paired | signoff_f |
 | enqueue and dequeue rate (cells x 256 bits) | >= 6.4 Gb/s | 6.400 and 6.402 Gb/s | bench +test=workload |
 | cut-through latency | <= 16 cycles | 14 cycles | bench +test=latency |
 | March C- BIST on 12 macros | < 50,000 cycles | 20,511 cycles, every memory passes | bench +test=mbist |
-| coverage, mutants, faults | 90%; 85% and 70% | passed | signoff_c |
+| coverage, mutants, faults | 90%; 85% and 70% | coverage and mutants passed; faults not ended when written | signoff_f |
 | outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core, 52.2% placed | place_15 |
 | cells | about 31,000 | 41,037 after synthesis at GROUPS=8 | run C |
 
