@@ -15,7 +15,7 @@ source flow/extraction.tcl
 # gets its wire from droute.odb back. A restored wire can meet wires that the ECO routed since, so the
 # router's check then names every net in violation with a restored one, and those nets are routed
 # again. The stage stops if an open net has changed pins, or if open nets or such violations remain
-# after three passes.
+# after five passes.
 proc unconnected_nets {spef} {
   set file [open $spef]
   set names {}
@@ -242,6 +242,19 @@ proc neighbours_in_violation {report nets} {
   return $found
 }
 
+# Runs the router's check on a copy of the database in a child session (flow/check_routes.tcl).
+proc check_apart {report} {
+  set copy [file rootname $report]_copy.odb
+  write_db $copy
+  set log [file rootname $report].log
+  file delete $report
+  if {[catch {exec env CHECK_ODB=$copy CHECK_REPORT=$report \
+      openroad -threads 4 -no_init -exit flow/check_routes.tcl > $log 2>@1} message]} {
+    error "the route check of $copy failed ($message); see $log"
+  }
+  file delete $copy
+}
+
 set block [ord::get_db_block]
 set patch_nets [nets_with_patches]
 set routed [odb::dbDatabase_create]
@@ -255,7 +268,7 @@ for {set pass 0} {1} {incr pass} {
   set names [unconnected_nets $reports/reconnect_$pass.spef]
   file delete $reports/reconnect_$pass.spef
   puts "reconnect pass $pass: [llength $names] open nets in the extraction: $names"
-  if {$pass == 3 && [llength $names]} {
+  if {$pass == 5 && [llength $names]} {
     error "reconnect: [llength $names] nets still open: $names"
   }
   foreach name $names {
@@ -273,14 +286,15 @@ for {set pass 0} {1} {incr pass} {
     }
   }
   # A restored wire can meet wires that the ECO routed since (run F: two shorts and a spacing miss on
-  # Metal2 at sign-off). The router's check finds them, and the other nets are routed again.
-  drt::check_drc -output_file $reports/reconnect_drc_$pass.rpt
+  # Metal2 at sign-off). The router's check, in a child session, finds them, and the other nets are
+  # routed again.
+  check_apart $reports/reconnect_drc_$pass.rpt
   set others [neighbours_in_violation $reports/reconnect_drc_$pass.rpt $restored]
   puts "reconnect pass $pass: [llength $others] nets in violation with a restored wire: $others"
   if {![llength $names] && ![llength $others]} {
     break
   }
-  if {$pass == 3} {
+  if {$pass == 5} {
     error "reconnect: [llength $others] nets still in violation with a restored wire: $others"
   }
   if {[llength $others]} {

@@ -190,7 +190,10 @@ database: the first stopped at the stale lock of the second, which had been stop
   clock_tap_southwest_out and clock_macro_head_ram_out at (1390.56, 565.32) um. The other is between the
   restored clock_tap_southeast_feed_1_out and net30872 at (2081.76, 699.25) um, with one spacing miss
   there. Both other nets had been routed by the ECO after the wires that were restored.
-* DRC, faults and the record check had not ended when this record was written.
+* DRC failed on one marker, M2.b (Metal2 space) at (2081.57, 678.68) um, beside the second short.
+* Faults passed. Record: 27 figures written to runs/signoff.csv.
+* Verdict: ``SIGNOFF FAIL gnateater (not signed off): 25 passed; failed: routing, drc, lvs; open:
+  electrical``.
 
 Worst slacks in sign-off's reports on final_7, read from timing/MODE/CORNER/setup.rpt and hold.rpt:
 
@@ -225,7 +228,19 @@ database back has done this to the clock trunk and tap nets, which carry the tre
 The stage restores them after each route, and its last pass runs no router.
 
 The database ``final_8`` is run F's ``eco.odb`` with the reconnect, final and GDS stages of commit
-6cb93d3, made in a third build folder in the same way as ``final_7``.
+6cb93d3, made in a third build folder in the same way as ``final_7``. Sign-off's routing check on it
+(signoff_g, started at commit fb0364a) found one short left, between the restored clock_tap_lower_out
+and net30821 at (981.12, 1128.54) um, and LVS failed on it as well. Electrical stayed open on the same
+two pins.
+
+The check inside the stage had read 0 violations there. After a detailed route in the same session,
+``drt::check_drc`` reads the router's own state, not the wires that the stage has written since. The
+check now runs on a copy in a child session (flow/check_routes.tcl). On final_8's ``reconnect.odb`` it
+names the short that sign-off found:
+
+.. code-block:: text
+
+      5   srcs: net:clock_tap_lower_out net:net30821
 
 Run G: hold repair in the ECO's second round
 --------------------------------------------

@@ -20,10 +20,11 @@ The design is **not signed off**. The last whole sign-off run, `signoff_f` on ru
 `final_7` (commit 3ded8de, see runs/closure_f.rst), passed setup and hold in every mode, parasitics,
 clocks, IR, gatesim, rtl, equivalence, antenna and the design checks. It failed routing and LVS on two
 Metal2 shorts between clock wires that the reconnect stage had restored and nets that the ECO had routed
-since. Electrical is open on one slew pin and one capacitance pin. DRC, faults and the record check had
-not ended when this was written. The reconnect stage now reroutes such nets (commit 6cb93d3). Its
-database `final_8` was built, and its sign-off run had not ended when this was written. signoff/pending
-lists the open electrical item. The RTL is frozen at commit 89ba01a (runs/rtl_freeze.rst).
+since; DRC has one Metal2 spacing marker at the same place (58,470 minimum-area markers in signoff_c).
+Electrical is open on one slew pin and one capacitance pin. The verdict is SIGNOFF FAIL with 25 checks
+passed. The reconnect stage then rerouted such nets (commit 6cb93d3), and on its database `final_8`
+sign-off's routing check still found one short between a restored clock wire and an ECO net (see
+runs/closure_f.rst). signoff/pending lists the open electrical item. The RTL is frozen at commit 89ba01a (runs/rtl_freeze.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,13 +40,13 @@ lists the open electrical item. The RTL is frozen at commit 89ba01a (runs/rtl_fr
 | scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches | `check_scan.tcl` on final_7 |
 | scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS | final_7 |
 | BIST, BIST loop from the TAP and every bench run on the routed netlist | pass | pass (gatesim 24 of 24) | signoff_f |
-| DRC and LVS | no marker, match | LVS: 2 shorts on Metal2 between restored clock wires and ECO nets; DRC not ended when written | signoff_f |
+| DRC and LVS | no marker, match | DRC: 1 M2.b marker; LVS: 2 shorts on Metal2 between restored clock wires and ECO nets (58,470 DRC markers in signoff_c) | signoff_f |
 | antenna | ratio <= 200 | passed | signoff_f |
 | RTL comparison and equivalence | pass, no retimed registers | passed, every register paired | signoff_f |
 | enqueue and dequeue rate (cells x 256 bits) | >= 6.4 Gb/s | 6.400 and 6.402 Gb/s | bench +test=workload |
 | cut-through latency | <= 16 cycles | 14 cycles | bench +test=latency |
 | March C- BIST on 12 macros | < 50,000 cycles | 20,511 cycles, every memory passes | bench +test=mbist |
-| coverage, mutants, faults | 90%; 85% and 70% | coverage and mutants passed; faults not ended when written | signoff_f |
+| coverage, mutants, faults | 90%; 85% and 70% | passed | signoff_f |
 | outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core, 52.2% placed | place_15 |
 | cells | about 31,000 | 41,037 after synthesis at GROUPS=8 | run C |
 
