@@ -229,7 +229,7 @@ The stage restores them after each route, and its last pass runs no router.
 
 The database ``final_8`` is run F's ``eco.odb`` with the reconnect, final and GDS stages of commit
 6cb93d3, made in a third build folder in the same way as ``final_7``. Sign-off's routing check on it
-(signoff_g, started at commit fb0364a) found one short left, between the restored clock_tap_lower_out
+(run signoff_f8, started at commit 6cb93d3 and still running when this was written) found one short left, between the restored clock_tap_lower_out
 and net30821 at (981.12, 1128.54) um, and LVS failed on it as well. Electrical stayed open on the same
 two pins.
 
