@@ -242,6 +242,25 @@ names the short that sign-off found:
 
       5   srcs: net:clock_tap_lower_out net:net30821
 
+With the check in a child session, the stage was run again on run F's ``eco.odb`` (commit 2b2549c) and
+stopped by hand after four passes, since it did not converge:
+
+.. code-block:: text
+
+   reconnect pass 0: 10 open nets in the extraction: clk clock_trunk_5_out ...
+   reconnect pass 0: 2 nets in violation with a restored wire: clock_macro_head_ram_out net30872
+   reconnect pass 1: 10 open nets in the extraction: clk clock_trunk_5_out clock_trunk_4_out clock_trunk_2_out ...
+   reconnect pass 1: 1 nets in violation with a restored wire: net30821
+   reconnect pass 2: 10 open nets in the extraction: (the same ten)
+   reconnect pass 2: 1 nets in violation with a restored wire: net30821
+   reconnect pass 3: 10 open nets in the extraction: (the same ten)
+   reconnect pass 3: 1 nets in violation with a restored wire: net30821
+
+Each route of net30821 rips up the same ten clock nets and lays net30821 where clock_tap_lower_out ran.
+Each restore puts that wire back over it. Restoring wires cannot close this. The router has to be kept
+off the clock trunk and tap nets, or route them itself under their rule. That is the next step, and the
+committed reconnect stage stops with an error on such a database after five passes.
+
 Run G: hold repair in the ECO's second round
 --------------------------------------------
 
