@@ -105,9 +105,13 @@ kit in `$PDK_ROOT`.
 - Run F (runs/closure_f.rst) runs the ECO as a stage of its own on run C's routed database. It
   extracts in a child session, since `extract_parasitics` drops the detailed router's patch
   rectangles from every wire. That loss was the cause of signoff_c's 58,470 minimum-area markers.
-- The ECO's detailed route leaves some clock nets open whose pins it did not change: the clock port's
-  net and nine trunk and tap nets in run F. The reconnect stage finds them in an extraction and takes
-  their wires back from the routed database. Why the router does this is not known.
+- Every detailed route in a session that reads a routed database back opens clock trunk and tap nets
+  whose pins it did not change: the clock port's net and nine trunk and tap nets in run F's ECO. The
+  reconnect stage finds them in an extraction, takes their wires back from the routed database and
+  routes again the nets that then meet them. On run F that route opened the clock nets again and laid
+  net30821 where a restored wire runs, pass after pass. The committed stage stops with an error after
+  five passes, so `make gds` does not yet finish on this design (runs/closure_f.rst). Why the router
+  does this is not known.
 - The release run from a clean checkout (`make signoff` from an empty build folder) has not been made
   with these stages. Run F's final database was built from run C's routed database, with the stages
   after it run in a build folder of their own.
