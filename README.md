@@ -109,8 +109,9 @@ kit in `$PDK_ROOT`.
   whose pins it did not change: the clock port's net and nine trunk and tap nets in run F's ECO. The
   reconnect stage finds them in an extraction, takes their wires back from the routed database and
   routes again the nets that then meet them. On run F that route opened the clock nets again and laid
-  net30821 where a restored wire runs, pass after pass. The committed stage stops with an error after
-  five passes, so `make gds` does not yet finish on this design (runs/closure_f.rst). Why the router
+  net30821 where a restored wire runs, pass after pass; the run was stopped after four passes. The
+  committed stage stops with an error after five, so `make gds` is not expected to finish on run F's
+  database until the router is kept off those nets (runs/closure_f.rst). Why the router
   does this is not known.
 - The release run from a clean checkout (`make signoff` from an empty build folder) has not been made
   with these stages. Run F's final database was built from run C's routed database, with the stages
