@@ -229,9 +229,12 @@ The stage restores them after each route, and its last pass runs no router.
 
 The database ``final_8`` is run F's ``eco.odb`` with the reconnect, final and GDS stages of commit
 6cb93d3, made in a third build folder in the same way as ``final_7``. Sign-off's routing check on it
-(run signoff_f8, started at commit 6cb93d3 and still running when this was written) found one short left, between the restored clock_tap_lower_out
-and net30821 at (981.12, 1128.54) um, and LVS failed on it as well. Electrical stayed open on the same
-two pins.
+(run signoff_f8, started at commit 6cb93d3) found one short left, between the restored
+clock_tap_lower_out and net30821 at (981.12, 1128.54) um. LVS failed on it as well, and DRC on one M2.b
+marker at (981.41, 1129.16) um. Slack passed all 84 items (setup +0.146 ns and hold +0.053 ns worst in
+the reports), as did gatesim, IR (0.71% and 0.67%) and faults. Electrical stayed open on the same two
+pins. Verdict: ``SIGNOFF FAIL gnateater (not signed off): 25 passed; failed: routing, drc, lvs; open:
+electrical``. runs/signoff.csv holds this run's figures (``signoff run --record``).
 
 The check inside the stage had read 0 violations there. After a detailed route in the same session,
 ``drt::check_drc`` reads the router's own state, not the wires that the stage has written since. The

@@ -41,3 +41,5 @@ eco_f1,eco,-0.335,-1.958,-0.057,0,,1035115,61610,closure_f.rst
 eco_f,eco,0.049,0.000,-0.057,0,,1035493,61671,closure_f.rst
 final_7,final,0.149,0.000,0.053,0,,1035493,61671,closure_f.rst
 signoff_f,signoff,0.149,0.000,0.053,0,1,1035493,61671,closure_f.rst
+final_8,final,0.146,0.000,0.053,0,,1035493,61671,closure_f.rst
+signoff_f8,signoff,0.146,0.000,0.053,0,1,1035493,61671,closure_f.rst

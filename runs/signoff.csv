@@ -22,7 +22,7 @@ gnateater,hold_slack_ns,0.052938
 gnateater,max_delays_ns,10
 gnateater,period_ns,10
 gnateater,power_mw,135.492
-gnateater,setup_slack_ns,0.148538
+gnateater,setup_slack_ns,0.146057
 gnateater,synth_cells,41025
 gnateater,timed_endpoints,83520
 gnateater,wire_length_um,4.76386e+06

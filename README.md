@@ -22,9 +22,9 @@ clocks, IR, gatesim, rtl, equivalence, antenna and the design checks. It failed 
 Metal2 shorts between clock wires that the reconnect stage had restored and nets that the ECO had routed
 since; DRC has one Metal2 spacing marker at the same place (58,470 minimum-area markers in signoff_c).
 Electrical is open on one slew pin and one capacitance pin. The verdict is SIGNOFF FAIL with 25 checks
-passed. The reconnect stage then rerouted such nets (commit 6cb93d3), and on its database `final_8`
-sign-off's routing check still found one short between a restored clock wire and an ECO net (see
-runs/closure_f.rst). signoff/pending lists the open electrical item. The RTL is frozen at commit 89ba01a (runs/rtl_freeze.rst).
+passed. The reconnect stage then rerouted such nets (commit 6cb93d3). On its database `final_8`, run
+`signoff_f8` gave the same verdict on one short left between a restored clock wire and an ECO net, with
+setup +0.146 ns and hold +0.053 ns (see runs/closure_f.rst). signoff/pending lists the open electrical item. The RTL is frozen at commit 89ba01a (runs/rtl_freeze.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
