@@ -41,8 +41,8 @@ KEY_place := $(OUT)/scan.key $(COMMON) $(CONSTRAINTS) flow/place.tcl flow/scan_s
 KEY_cts := $(OUT)/place.key $(COMMON) $(CONSTRAINTS) flow/cts.tcl
 KEY_groute := $(OUT)/cts.key $(COMMON) $(CONSTRAINTS) flow/groute.tcl
 KEY_droute := $(OUT)/groute.key $(COMMON) $(CONSTRAINTS) flow/droute.tcl
-KEY_eco := $(OUT)/droute.key $(COMMON) $(CONSTRAINTS) flow/eco.tcl flow/extraction.tcl flow/extract.tcl
-KEY_reconnect := $(OUT)/eco.key $(COMMON) flow/reconnect.tcl flow/extraction.tcl flow/extract.tcl
+KEY_eco := $(OUT)/droute.key $(COMMON) $(CONSTRAINTS) flow/eco.tcl flow/extraction.tcl flow/extract.tcl flow/reroute.tcl
+KEY_reconnect := $(OUT)/eco.key $(COMMON) flow/reconnect.tcl flow/extraction.tcl flow/extract.tcl flow/reroute.tcl
 KEY_final := $(OUT)/reconnect.key $(COMMON) flow/final.tcl
 
 $(OUT)/%.key: FORCE | $(OUT)/reports $(OUT)/logs

@@ -8,6 +8,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage droute
 source flow/extraction.tcl
+source flow/reroute.tcl
 set block [ord::get_db_block]
 set patch_nets [nets_with_patches]
 
@@ -179,11 +180,13 @@ proc eco_round {round} {
     fix_electrical $round
     repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 200 -setup_margin 0.1
     repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
-  } else {
+  } elseif {$round == 2} {
     repair_design -slew_margin 10 -cap_margin 10
     fix_electrical $round
     repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning -max_passes 200 \
       -setup_margin 0.05
+  } else {
+    fix_electrical $round
   }
   detailed_placement
   check_placement -verbose
@@ -202,14 +205,14 @@ proc eco_round {round} {
   global_route -end_incremental -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $reports/eco_congestion_$round.rpt
   puts "eco round $round: congested guides cleared on [clear_congested_guides] nets"
-  detailed_route -verbose 1 -output_drc $reports/eco_drc.rpt
+  reroute $reports/eco_drc.rpt
 
   # One antenna repair left 6 nets over the ratio in run C, so it is repeated while any remain.
   for {set pass 0} {$pass < 3 && [check_antennas -report_file $reports/eco_antennas.txt]} {incr pass} {
     grt::set_allow_congestion 1
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     puts "eco round $round: congested guides cleared on [clear_congested_guides] nets"
-    detailed_route -verbose 1 -output_drc $reports/eco_drc.rpt
+    reroute $reports/eco_drc.rpt
   }
   estimate_parasitics -placement
   read_extracted
@@ -224,6 +227,26 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use sg13g2_buf_1
 eco_round 1
 eco_round 2
+
+# The last antenna pass of a round hangs diodes after its electrical repair. In run F they left one
+# diode's input at 2.603 ns against 2.507 ns and one buffer at 670.6 fF against 600 fF at sign-off
+# (signoff_f). While the extracted wires put any pin over its slew or capacitance limit, a further
+# round resizes those drivers alone and routes their nets again, at most twice. What is left after that
+# is listed here and left to sign-off's electrical check.
+proc electrical_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]
+}
+for {set round 3} {[set violations [electrical_violations]] > 0} {incr round} {
+  puts "eco: $violations pins over a slew or capacitance limit after round [expr {$round - 1}]"
+  if {$round > 4} {
+    report_check_types -max_slew -max_capacitance -violators
+    break
+  }
+  eco_round $round
+}
 
 # FIGURES
 report_stage eco

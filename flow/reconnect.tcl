@@ -2,6 +2,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage eco
 source flow/extraction.tcl
+source flow/reroute.tcl
 
 # RECONNECT
 # In run F the ECO's detailed route rewrote the clock port's net (clk, from the port to the first trunk
@@ -306,7 +307,7 @@ for {set pass 0} {1} {incr pass} {
       }
     }
     global_route -end_incremental -allow_congestion
-    detailed_route -verbose 1 -output_drc $reports/reconnect_route_drc.rpt
+    reroute $reports/reconnect_route_drc.rpt
   }
 }
 odb::dbDatabase_destroy $routed
