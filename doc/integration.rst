@@ -5,14 +5,15 @@ Gnateater-TM integration notes
 Gnateater-TM is the QoS scheduler of the modem, one flat block in IHP SG13G2 that runs at 100 MHz at the slow
 corner. It sits between the Ethernet switch on its west side and the radio framer across a channel on its east
 side, and it takes its core clock from the modem's clock generator at its southwest corner. The die of run
-final_5 is 2,798.40 x 1,874.88 um, with the core inset by 10.08 um on the west and east and 11.34 um on the
+final_9 is 2,798.40 x 1,874.88 um, with the core inset by 10.08 um on the west and east and 11.34 um on the
 north and south. Every position in this note is in um from the die's southwest corner.
 
 We hand over the GDS, the final netlist, the SDC of each mode, the abstract LEF and the Liberty and SPEF of
 each corner, all written by ``make views`` from the final database, together with the test description. The
-figures below come from the final database of run final_5 and from sign-off run signoff_b, which was made on
-that database. The block is not signed off (see `Open and estimated items`_), so each figure names its run
-and will be replaced by that of the release run. The pin and tap tables are generated, and ``make pin-map``
+figures below come from the final database of run final_9 and from sign-off run signoff_h, which was made on
+that database. Run H built final_9 with ``make signoff`` from an empty build folder, and the release run
+release_1_0 read the same database (see `Open and estimated items`_ for its verdict). Each figure names its
+run. The pin and tap tables are generated, and ``make pin-map``
 rewrites them from a final database and the tap currents of a sign-off run. The make variables
 ``PIN_MAP_DB``, ``PIN_MAP_RUN``, ``PIN_MAP_IR`` and ``PIN_MAP_IR_RUN`` name the inputs and their runs.
 
@@ -32,7 +33,7 @@ and east edges.
 Supply
 ======
 
-The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. In run final_5 the
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. In run final_9 the
 TopMetal1 straps are 10 um wide, with one strap of each net every 50 um. The two nets alternate, so a strap
 stands every 25 um. The first ``VDD`` strap is centred at x = 22.58 um and the first ``VSS`` strap at
 x = 47.58 um, and all of them run the full height of the die. The Metal5 straps are 5 um wide, one of each net
@@ -58,8 +59,8 @@ Top metals
 
 TopMetal1 holds the block's straps and taps over the whole die, so the chip should route nothing on
 TopMetal1 across the block. TopMetal2 belongs to the chip, and the whole block area is free on it. The table
-counts the shapes of the final database on both layers. A KLayout count of the GDS of run final_5 also found
-no shape on TopMetal2.
+counts the shapes of the final database on both layers. A KLayout count of the GDS of run final_9 also found
+no shape on TopMetal2 (and 18,509 on TopMetal1).
 
 .. include:: pin_map.rst
    :start-after: .. top metals
@@ -76,7 +77,7 @@ port and the TAP.
 For the chip's clock balancing, the relevant figure is the mean arrival at the block's port registers. The
 port budgets are set against it (see `Port budgets`_), so the chip should treat each clock pin as a sink
 with that latency. Our clock script (``make clock-report``) also reports the latest and earliest of all
-7,876 sinks, macro clock pins included. All figures are on extracted wires.
+sinks, macro clock pins included. All figures are on extracted wires.
 
 .. list-table:: Clock insertion delay
    :header-rows: 1
@@ -87,39 +88,41 @@ with that latency. Our clock script (``make clock-report``) also reports the lat
      - fast (ns)
      - limit (ns)
      - run
-   * - ``clk``, mean at the 715 port registers (sign-off, port skew item)
-     - 2.157
-     - 0.968
+   * - ``clk``, mean at the 723 port registers (sign-off, port skew item)
+     - 2.181
+     - 0.966
      -
-     - signoff_b
+     - clocks_h
    * - ``clk``, latest sink (clock script)
-     - 2.713
-     - 1.257
+     - 2.741
+     - 1.296
      - 3.0
-     - final_5
+     - final_9
    * - ``clk``, earliest sink (clock script)
-     - 2.028
-     - 0.899
+     - 2.194
+     - 0.953
      -
-     - final_5
+     - final_9
    * - ``clk``, skew over every sink (clock script)
-     - 0.685
-     - 0.358
+     - 0.547
+     - 0.343
      - 0.6
-     - final_5
+     - final_9
    * - ``reg_clk``, mean at the 76 port registers (sign-off)
-     - 0.451
-     - 0.189
+     - 0.425
+     - 0.180
      -
-     - signoff_b
+     - clocks_h
    * - ``tck``, mean at the 22 port registers (sign-off)
-     - 1.299
-     - 0.588
+     - 0.916
+     - 0.415
      -
-     - signoff_b
+     - clocks_h
 
-Note that the skew at the slow corner is over its limit (see `Open and estimated items`_). Sign-off's skew
-between port registers of ``clk`` was 0.289 ns at the slow corner in signoff_b, against its bar of 0.5 ns.
+The clock script counts 7,915 sinks in final_9, of which 32 are macro clock pins (2.194 to 2.341 ns at the
+slow corner). Sign-off's skew between port registers of ``clk`` was 0.185 ns at the slow corner in
+clocks_h, against its bar of 0.5 ns. Run clocks_h is ``signoff run --only clocks -v`` on final_9, which
+prints the means that the full runs do not.
 
 Port budgets
 ============
@@ -280,8 +283,8 @@ significant bit first, and a new value takes effect on the falling edge of ``tck
        and each memory's first failing address.
 
 Scan mode ends when its register is scanned with 0, in Test-Logic-Reset, or with ``trst_n``. The 16 chains
-run from ``scan_in[i]`` to ``scan_out[i]`` and hold 485 or 486 flops each, so a load takes 486 shift
-cycles, 19.44 us at 40 ns (``flow/check_scan.tcl`` on runs final_2 and final_5). The chains and lockup
+run from ``scan_in[i]`` to ``scan_out[i]`` and hold 487 or 488 flops each, so a load takes 488 shift
+cycles, 19.52 us at 40 ns (``flow/check_scan.tcl`` on run final_9). The chains and lockup
 latches are listed in the test description (Test description, Chains).
 
 BIST starts on a rising edge of run that the core sees after it has seen run at 0 since its last reset. It
@@ -294,11 +297,11 @@ run signoff_b).
 Static IR drop
 ==============
 
-Sign-off's static analysis in run signoff_b feeds each rail at its five taps and draws the power of
-concurrent BIST, 134.21 mW in mode mbist at the typical corner. That is averaged over the 5,120 cycles in
+Sign-off's static analysis in run signoff_h feeds each rail at its five taps and draws the power of
+concurrent BIST, 135 mW in mode mbist at the typical corner (its analysis log gives two digits). That is averaged over the 5,120 cycles in
 which all 12 macros are accessed (6,681 to 57,881 ns of ``+test=mbist``). Concurrent BIST is the heavier
-case, and our power script gave 138.44 mW for BIST against 98.70 mW for the sustained traffic workload
-(``make power`` on run final_2).
+case, and our power script gave 136.81 mW for BIST against 95.80 mW for the sustained traffic workload,
+1.43 times (``make power`` on run final_9).
 
 .. list-table::
    :header-rows: 1
@@ -311,41 +314,29 @@ case, and our power script gave 138.44 mW for BIST against 98.70 mW for the sust
      - limit at 1.25 times
      - run
    * - ``VDD``
-     - 8.00 mV, 0.67%
-     - 10.00 mV, 0.83%
-     - 2,735.00, 982.35
+     - 8.07 mV, 0.67%
+     - 10.08 mV, 0.84%
+     - 2,700.72, 960.12
      - 24 mV, 2%
-     - signoff_b
+     - signoff_h
    * - ``VSS``
-     - 8.36 mV, 0.70%
-     - 10.45 mV, 0.87%
-     - 2,777.52, 934.05
+     - 8.47 mV, 0.71%
+     - 10.59 mV, 0.88%
+     - 2,776.08, 918.54
      - 24 mV, 2%
-     - signoff_b
+     - signoff_h
 
 The worst points lie at mid-height near the east edge, furthest from the taps on the north and south edges.
 The specification gives the whole limit of 24 mV to the block and leaves out the chip's drop from its pads
 to our taps (Gnateater-TM specification, Power grid). In the chip the two drops add. At 1.25 times the BIST
 power the block takes 44% of that limit on its worse rail. If the chip holds 2% from its pads to the
-cells, 13.55 mV (1.13%) is left for the chip's grid up to our taps.
+cells, 13.41 mV (1.12%) is left for the chip's grid up to our taps.
 
 Open and estimated items
 ========================
 
-The block is not signed off. Run signoff_b ended in SIGNOFF FAIL with slack, clocks and electrical open, and
-the figures in this note are the best that it and run final_5 give. These items are open:
+VERDICT_PLACEHOLDER
 
-* Setup is -1.502 ns at the slow corner in func, capture and mbist, with 946 endpoints failing in func,
-  mostly from the buffer's read stage to the egress FIFOs and in the ingress admission. Hold is -0.013 ns at
-  the fast corner in func, shift and capture, at 6 endpoints (signoff_b).
-* Slew at the bank data inputs reaches 2.63 ns against 0.595 ns (117 pins), and capacitance at the bank data
-  outputs 432 fF against 64 fF (26 pins), at the slow corner (signoff_b).
-* Clock slew reaches 199 ps against 150 ps at the typical corner, at 9 sinks (signoff_b).
-* Clock skew by our clock script is over its limit at the slow corner (see `Clock`_, run final_5).
-* Neither routed database carries the repair on extracted wires. One round of it took setup from -1.678 ns
-  to -1.367 ns in run droute_5, and no final database has been built with it. A release run will change the
-  timing, clock and power figures. The pins and taps follow from the outline and the macro placement, which
-  that repair does not change.
 * The chip's IR budget from its pads to our taps, and how the 2% is split between chip and block, are not
   given in our specification and are not known to us.
 
@@ -354,7 +345,11 @@ These figures are estimates or were not checked:
 * Power, tap currents and IR drop come from activity of a simulation without cell delays, so glitch power is
   left out. They are at the typical corner. Burn-in runs BIST at 125 C, and no power or IR figure has been
   made at that temperature.
+* Sign-off's DRC and LVS take the three SRAM macros as black boxes, the kit's layouts not checked inside
+  (notes of signoff_h).
 * The fast-corner figures use the SRAMs' fast Liberty, which is characterized at -55 C, while the cells' is
   at -40 C.
-* The abstract LEF and the Liberty timing models were not read for this note, so we have not checked here
-  that the abstract blocks TopMetal1 and leaves TopMetal2 open, or the clock latency that the models carry.
+* ``make views`` in run H read every view back in a fresh session and reported a port's arrival, and
+  ``flow/check_abstract.tcl`` passed the abstract LEF on its outline, signal pins, supply pins,
+  obstructions and the empty TopMetal2. The clock latency that the Liberty timing models carry was not
+  compared with the figures of `Clock`_ for this note.

@@ -8,7 +8,7 @@ on ``tck`` are plain flops and are on no chain, because the TAP holds scan mode 
 
 The chain figures below come from ``flow/check_scan.tcl`` on the final database of run final_6 (run C,
 RTL of commit 89ba01a, synthesis that keeps every RTL register): 7,807 scan flops and 159 lockup
-latches. On run final_2 there were 7,762 scan flops, 165 lockup latches and 192 TAP flops. The lockup latch table further on
+latches. The release database final_9 (run H) gave the same chain report, line for line. On run final_2 there were 7,762 scan flops, 165 lockup latches and 192 TAP flops. The lockup latch table further on
 is from the trial placement of commit 62ac267, which is not in the runs table.
 
 Chains are stitched by ``flow/scan_stitch.tcl`` right after global placement, in placement order. The chain
@@ -81,7 +81,7 @@ In scan mode:
 Chains
 ======
 
-The chains are balanced to within one flop (487 or 488 in run final_6). Lengths count flops, and a lockup latch adds no shift cycle.
+The chains are balanced to within one flop (487 or 488 in runs final_6 and final_9). Lengths count flops, and a lockup latch adds no shift cycle.
 
 .. list-table:: Chains in run final_6
    :header-rows: 1

@@ -43,3 +43,7 @@ final_7,final,0.149,0.000,0.053,0,,1035493,61671,closure_f.rst
 signoff_f,signoff,0.149,0.000,0.053,0,1,1035493,61671,closure_f.rst
 final_8,final,0.146,0.000,0.053,0,,1035493,61671,closure_f.rst
 signoff_f8,signoff,0.146,0.000,0.053,0,1,1035493,61671,closure_f.rst
+eco_h1,eco,-0.184,-1.411,0.025,0,,1035115,61610,closure_h.rst
+eco_h,eco,0.151,0.000,0.024,0,,1035431,61655,closure_h.rst
+final_9,final,0.317,0.000,0.053,0,,1035431,61655,closure_h.rst
+signoff_h,signoff,0.317,0.000,0.053,0,0,1035431,61655,closure_h.rst

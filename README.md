@@ -9,46 +9,45 @@ IEEE 802.3br frame preemption. It is one flat block in IHP SG13G2 at 100 MHz at 
 
 ![Final placement](runs/final.png)
 
-The picture shows the final database of run F (`final_7`): the bank block in the north in facing pairs on
+The picture shows the final database of run H (`final_9`): the bank block in the north in facing pairs on
 two west-to-east channels, the control RAMs in the south with the head and tail RAMs stacked, an orange
 bar on each macro's pin edge, the placed cells in green without fill, and the clock trunk and its taps in
 red (`make picture-final`).
 
 ## Targets and results
 
-The design is **not signed off**. The last whole sign-off run, `signoff_f` on run F's final database
-`final_7` (commit 3ded8de, see runs/closure_f.rst), passed setup and hold in every mode, parasitics,
-clocks, IR, gatesim, rtl, equivalence, antenna and the design checks. It failed routing and LVS on two
-Metal2 shorts between clock wires that the reconnect stage had restored and nets that the ECO had routed
-since; DRC has one Metal2 spacing marker at the same place (58,470 minimum-area markers in signoff_c).
-Electrical is open on one slew pin and one capacitance pin. The verdict is SIGNOFF FAIL with 25 checks
-passed. The reconnect stage then rerouted such nets (commit 6cb93d3). On its database `final_8`, run
-`signoff_f8` gave the same verdict on one short left between a restored clock wire and an ECO net, with
-setup +0.146 ns and hold +0.053 ns (see runs/closure_f.rst). signoff/pending lists the open electrical item. The RTL is frozen at commit 89ba01a (runs/rtl_freeze.rst).
+The design is **signed off**. Run H made `make signoff` from a clean checkout and an empty build folder, and
+its sign-off run `signoff_h` ended in `SIGNOFF PASS gnateater: 30 passed; not applicable: lock, frozen,
+rebuilt, levels`. Its checkout lay where the locked files are not, so the lock was not compared there;
+the record run `record_h`, from a second clean checkout of the same commit on the same build folder,
+compared it and passed it. The stage scripts are
+those of commit f2578c8 and the sign-off configuration that of commit 60da11c (runs/closure_h.rst).
+The RTL is frozen at commit 89ba01a (runs/rtl_freeze.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all four modes, slow corner, extracted | >= 0 ns | +0.149 ns worst, in func and capture (-0.181 ns in signoff_c) | signoff_f |
-| hold, all four modes, fast corner, extracted | >= 0 ns | +0.053 ns worst, in capture | signoff_f |
-| global route against extraction, same netlist | within about 0.1 ns | -0.108 ns against -0.150 ns (1.6 ns apart with the platform's layer values) | groute_7, droute_7 |
-| slew, capacitance, fanout | Liberty limits | 1 slew pin (antenna diode ANTENNA_768/A, 2.603 ns against 2.507 ns) and 1 capacitance pin (fanout30876/X, 670.6 fF against 600 fF); fanout passed; no macro pin over its limit | signoff_f |
-| core clock insertion delay (own script, every sink, macro pins included) | <= 3.0 ns | 2.739 ns slow, 1.296 ns fast | final_7 |
-| core clock skew (own script) | <= 0.6 ns | 0.549 ns slow, 0.346 ns fast | final_7 |
-| clock slew and port skew (sign-off) | 150 ps at typical | passed | signoff_f |
-| static IR drop at the heavier power | <= 1.6% | 0.71% (8.47 mV) on VSS, 0.67% on VDD, at 135 mW | signoff_f |
-| heavier power case (own script) | BIST or traffic | BIST, 136.82 mW against 95.80 mW of traffic (1.43 times) | `make power` on final_7 |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches | `check_scan.tcl` on final_7 |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS | final_7 |
-| BIST, BIST loop from the TAP and every bench run on the routed netlist | pass | pass (gatesim 24 of 24) | signoff_f |
-| DRC and LVS | no marker, match | DRC: 1 M2.b marker; LVS: 2 shorts on Metal2 between restored clock wires and ECO nets (58,470 DRC markers in signoff_c) | signoff_f |
-| antenna | ratio <= 200 | passed | signoff_f |
-| RTL comparison and equivalence | pass, no retimed registers | passed, every register paired | signoff_f |
-| enqueue and dequeue rate (cells x 256 bits) | >= 6.4 Gb/s | 6.400 and 6.402 Gb/s | bench +test=workload |
-| cut-through latency | <= 16 cycles | 14 cycles | bench +test=latency |
-| March C- BIST on 12 macros | < 50,000 cycles | 20,511 cycles, every memory passes | bench +test=mbist |
-| coverage, mutants, faults | 90%; 85% and 70% | passed | signoff_f |
+| setup, all four modes, slow corner, extracted | >= 0 ns | +0.317 ns worst (-0.181 ns in signoff_c, +0.149 ns in signoff_f) | signoff_h |
+| hold, all four modes, fast corner, extracted | >= 0 ns | +0.053 ns worst | signoff_h |
+| global route against extraction, same netlist | within about 0.1 ns | -0.108 ns against -0.150 ns (1.6 ns apart with the platform's layer values) | groute_7, droute_7 (equal to run H's) |
+| slew, capacitance, fanout | Liberty limits | passed, 37 of 37 items; no macro pin over its limit | signoff_h |
+| core clock insertion delay (own script, every sink, macro pins included) | <= 3.0 ns | 2.741 ns slow, 1.296 ns fast | final_9 |
+| core clock skew (own script) | <= 0.6 ns | 0.547 ns slow, 0.343 ns fast | final_9 |
+| clock slew and port skew (sign-off) | 150 ps at typical; port skew 0.5 ns | passed; port skew of `clk` 0.185 ns slow | signoff_h, clocks_h |
+| static IR drop at the heavier power | <= 1.6% | 0.71% (8.47 mV) on VSS, 0.67% (8.07 mV) on VDD, at 135 mW | signoff_h |
+| heavier power case (own script) | BIST or traffic | BIST, 136.81 mW against 95.80 mW of traffic (1.43 times) | `make power` on final_9 |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches | `check_scan.tcl` on final_9 |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS | final_9 |
+| BIST, BIST loop from the TAP and every bench run on the routed netlist | pass | pass (gatesim 24 of 24) | signoff_h |
+| DRC and LVS | no marker, match | passed: no DRC marker, LVS matched (SRAMs as the kit's black boxes) | signoff_h |
+| routing and parasitics | no short or open, every net extracted | passed | signoff_h |
+| antenna | ratio <= 200 | passed | signoff_h |
+| RTL comparison and equivalence | pass, no retimed registers | passed, every register paired | signoff_h |
+| enqueue and dequeue rate (cells x 256 bits) | >= 6.4 Gb/s | 6.400 and 6.402 Gb/s | signoff_h (bench +test=workload) |
+| cut-through latency | <= 16 cycles | 14 cycles | signoff_h (bench +test=latency) |
+| March C- BIST on 12 macros | < 50,000 cycles | 20,511 cycles, every memory passes | signoff_h (bench +test=mbist) |
+| coverage, mutants, faults | 90%; 85% and 70% | passed | signoff_h |
 | outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core, 52.2% placed | place_15 |
-| cells | about 31,000 | 41,037 after synthesis at GROUPS=8 | run C |
+| cells | about 31,000 | 41,025 after synthesis at GROUPS=8; 61,655 placed and routed before fill | signoff_h, eco_h |
 
 The locked cell limit of 62,000 does not state the requirements' 31,000. Sign-off's size check passes against
 it, and the README keeps the requirements' figure.
@@ -67,7 +66,7 @@ calls `make test`.
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops, placement and scan stitching, one checkpoint a stage under `build/gnateater/` |
-| `make gds` | clock tree, global route, detailed route with antenna repair, the ECO on extracted wires (`make eco`), the reconnect stage (`make reconnect`), fill, final netlist and GDS |
+| `make gds` | clock tree, global route, detailed route with antenna repair, the ECO on extracted wires (`make eco`), the reconnect stage that finds open nets in an extraction and mends them (`make reconnect`), fill, final netlist and GDS |
 | `make views` | GDS, netlist, abstract LEF, SPEF and Liberty at each corner, and the SDC of each mode, in `build/gnateater/views/` |
 | `make signoff` | everything above, the own scripts on the final database, and `signoff run signoff/gnateater.toml` |
 | `make check`, `make check-scan` | the floorplan and scan targets held against the placed database (`SCAN_STAGE=final` for the final one) |
@@ -105,16 +104,16 @@ kit in `$PDK_ROOT`.
 - Run F (runs/closure_f.rst) runs the ECO as a stage of its own on run C's routed database. It
   extracts in a child session, since `extract_parasitics` drops the detailed router's patch
   rectangles from every wire. That loss was the cause of signoff_c's 58,470 minimum-area markers.
-- Every detailed route in a session that reads a routed database back opens clock trunk and tap nets
-  whose pins it did not change: the clock port's net and nine trunk and tap nets in run F's ECO. The
-  reconnect stage finds them in an extraction, takes their wires back from the routed database and
-  routes again the nets that then meet them. On run F that route opened the clock nets again and laid
-  net30821 where a restored wire runs, pass after pass; the run was stopped after four passes. The
-  committed stage stops with an error after five, so `make gds` is not expected to finish on run F's
-  database until the router is kept off those nets (runs/closure_f.rst). Why the router
-  does this is not known.
-- The release run from a clean checkout (`make signoff` from an empty build folder) has not been made
-  with these stages. Run F's final database was built from run C's routed database, with the stages
-  after it run in a build folder of their own.
+- A detailed route of a routed database opened clock trunk and tap nets whose pins it did not change. On
+  run C's routed database a route with no net changed left 12 of the 23 nets with the trunk's
+  non-default rule open; with those 23 nets' wires destroyed first, the same route left none open and no
+  violation. Every detailed route of the ECO and the reconnect stage now does that (flow/reroute.tcl,
+  runs/closure_h.rst). The reconnect stage found nothing to restore in run H. Why the router opens the
+  rule nets that it reads back was not traced inside the router.
+- Run H is `make signoff` from an empty build folder: synthesis to detailed route by `make droute` at
+  commit bdb25ca, the rest by `make signoff` at commit f2578c8, whose stage keys up to detailed route are
+  equal, so make did not redo those stages. The checkout was moved to commit 60da11c during the ECO; that
+  commit changes only the pending list and a record. Its detailed-route database is byte for byte that of
+  run C, and its ECO database that of the preview run in runs/closure_h.rst.
 - The locked cell limit of 62,000 is twice the 31,000 that the requirements give; sign-off's size check
   passes against it.
