@@ -13,16 +13,16 @@ gnateater,bench_enqueue_preempt_gbps,6.4
 gnateater,bench_express_wait_cycles,20
 gnateater,bench_frame_65_gbps,4.333
 gnateater,bench_frame_gbps,6.284
-gnateater,cell_area_um2,1.03549e+06
+gnateater,cell_area_um2,1.03543e+06
 gnateater,core_area_um2,5.14586e+06
 gnateater,die_area_um2,5.24666e+06
 gnateater,excepted_endpoints,13932
 gnateater,exceptions,14
-gnateater,hold_slack_ns,0.052938
+gnateater,hold_slack_ns,0.052935
 gnateater,max_delays_ns,10
 gnateater,period_ns,10
-gnateater,power_mw,135.492
-gnateater,setup_slack_ns,0.146057
+gnateater,power_mw,135.487
+gnateater,setup_slack_ns,0.316848
 gnateater,synth_cells,41025
 gnateater,timed_endpoints,83520
-gnateater,wire_length_um,4.76386e+06
+gnateater,wire_length_um,4.7638e+06
