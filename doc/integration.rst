@@ -337,7 +337,8 @@ Open and estimated items
 
 The block is signed off. Run signoff_h, the sign-off run of ``make signoff`` from an empty build folder on
 final_9, ended in ``SIGNOFF PASS gnateater: 30 passed``, with setup +0.317 ns and hold +0.053 ns worst over
-every mode and corner. These items are open:
+every mode and corner. The release run release_1_0 (``signoff run --release`` on the same database, with
+the locked limits compared) ended in ``SIGNOFF PASS gnateater: 31 passed``. These items are open:
 
 * The chip's IR budget from its pads to our taps, and how the 2% is split between chip and block, are not
   given in our specification and are not known to us.

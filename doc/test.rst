@@ -226,21 +226,21 @@ Checks and simulations
    * - scan shift simulation (``tests/scan_shift``)
      - flushes a different pseudo-random sequence through each chain on the netlist written from the
        database, after entering scan mode through the TAP, and compares every bit after the chain's length
-     - pass, 497 shifts
+     - pass, 552 shifts, on the final netlist of run final_9 (``make signoff``, run H)
    * - four-state simulation (``tests/xcheck``)
      - ``s_axis_tready``, ``m_axis_tvalid``, ``csr_ack`` and ``jtag_tdo`` are never unknown from reset through
        1,500 cycles, a register read and an IDCODE scan, and none of them nor ``scan_out`` is unknown in
        shift once the chains are flushed
-     - pass on the synthesized and the placed netlist
+     - pass on the synthesized netlist and the final netlist of run final_9 (run H)
 
 Each check was also run on a damaged input and failed: a database with one hop pulled to 400 um, three flops
 taken off a chain, one lockup latch removed and one scan enable left open; a netlist with a chain three flops
 short; and a netlist whose initialization counter has lost its reset.
 
 The simulations use the kit's cell models with zero delay, except 100 ps on the outputs of flops and
-latches, because with zero delay a flop behind a deeper clock branch samples its neighbour's new value. They
-have not yet been run on the netlist after the clock tree or on the final netlist. No capture cycle, ATPG or
-timing simulation of the chains has been run.
+latches, because with zero delay a flop behind a deeper clock branch samples its neighbour's new value. In run H
+both ran on the final netlist of final_9, clock tree included. No capture cycle, ATPG or timing simulation of
+the chains has been run.
 
 Memory BIST
 ===========
@@ -289,7 +289,8 @@ must stay low throughout.
      - 12 of 12 runs pass. ``+test=mbist_fault`` takes 176,536 cycles and 1.9 s, and all runs together
        11.1 s of simulation. Done was read 20,521 cycles after the first March access in both loops.
      - 86 s, the build included
-   * - ``--only gatesim``, on the synthesized netlist and the final netlist of run final_5
+   * - ``--only gatesim``, on the synthesized netlist and the final netlist of run final_5 (signoff_h's
+       gatesim passed 24 of 24 on final_9's netlist as well)
      - 12 of 12 runs pass on both netlists, from three random starts and from all ones. A start of
        ``+test=mbist_fault`` takes 10 to 12 s on the synthesized netlist and 50 to 55 s on the final one.
      - 9 min 6 s, the flattening and builds included

@@ -162,3 +162,15 @@ A new git worktree with ``build`` linked to an empty folder.
 * ``signoff run --only clocks -v`` on final_9 (run clocks_h), for the figures that the full run does not
   print: port skew of ``clk`` 0.185 ns at the slow corner (bar 0.5 ns), mean arrival at its 723 port
   registers 2.181 ns slow and 0.966 ns fast.
+* ``signoff run --record`` on final_9 from a second clean checkout of commit 60da11c, on the same build
+  folder, where the locked files are reached (run record_h): ``SIGNOFF PASS gnateater: 30 passed; not
+  applicable: frozen, rebuilt, levels, record``, lock passed. Its figures are in runs/signoff.csv. The
+  release run is in runs/release_1_0.rst.
+* ``signoff run --release`` from that checkout moved to commit f43a458 (run release_1_0): ``SIGNOFF PASS
+  gnateater: 31 passed; not applicable: frozen, rebuilt, levels``.
+
+CI
+--
+
+``bash .ci/run`` at commit f43a458 in a fresh clone, with an empty build folder and an empty HOME: 9 passed,
+0 failed, in 15 min 59 s.

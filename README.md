@@ -19,8 +19,9 @@ red (`make picture-final`).
 The design is **signed off**. Run H made `make signoff` from a clean checkout and an empty build folder, and
 its sign-off run `signoff_h` ended in `SIGNOFF PASS gnateater: 30 passed; not applicable: lock, frozen,
 rebuilt, levels`. Its checkout lay where the locked files are not, so the lock was not compared there;
-the record run `record_h`, from a second clean checkout of the same commit on the same build folder,
-compared it and passed it. The stage scripts are
+the record run `record_h` and the release run `release_1_0` (`signoff run --release`), from a second
+clean checkout on the same build folder, compared it and passed it. The release run ended in `SIGNOFF PASS
+gnateater: 31 passed; not applicable: frozen, rebuilt, levels` (runs/release_1_0.rst). The stage scripts are
 those of commit f2578c8 and the sign-off configuration that of commit 60da11c (runs/closure_h.rst).
 The RTL is frozen at commit 89ba01a (runs/rtl_freeze.rst).
 
