@@ -1446,11 +1446,13 @@ Each value below is derived in this specification, except where a run is named.
        estimate of 4.6 mm2
    * - static IR drop
      - at most 19.2 mV, 1.6%
-     - limit of 24 mV at 1.25 times the heavier run's power, our aim 1.3%, not yet measured
+     - limit of 24 mV at 1.25 times the heavier run's power, our aim 1.3%; sign-off measured 0.71% on VSS at
+       the BIST power, 0.88% at 1.25 times it (run signoff_h)
    * - clock tree
      - at most 3.0 ns insertion, 0.6 ns skew
      - limits, with our aims at 2.5 ns and 0.4 ns. The first tree gave 3.162 ns and 0.606 ns at the slow
-       corner (run cts_1, placement estimate)
+       corner (run cts_1, placement estimate); the release database gave 2.741 ns and 0.547 ns on extracted
+       wires (run final_9)
 
 Floorplan
 =========
