@@ -57,21 +57,67 @@ if {$routed} {
   set parasitics "global route estimate"
 }
 
+# NOMINAL DELAYS
+# The tree is measured without the SDC's 5% derates, which the timing checks already put on the launch
+# and capture paths. Skew read from derated arrivals would count them a second time. Arrivals are the
+# late ones, because the early ones still differ by the Liberty's pin capacitance ranges.
+unset_timing_derate
+
+# ACTIVE EDGES
+# The edge at which a sink launches or opens, from its Liberty arcs. A macro's BIST clock pin launches
+# nothing and takes the edge of its setup checks.
+proc active_edge {cell pin} {
+  set launching {}
+  set checking {}
+  foreach arcs [$cell timing_arc_sets] {
+    if {[$arcs from] eq "NULL" || [[$arcs from] bus_name] ne $pin} {
+      continue
+    }
+    foreach arc [$arcs timing_arcs] {
+      switch -- [$arcs role] {
+        "Reg Clk to Q" -
+        "Latch En to Q" {
+          lappend launching [list [$arc from_edge_name] [$arcs role]]
+        }
+        setup {
+          lappend checking [list [$arc from_edge_name] setup]
+        }
+      }
+    }
+  }
+  set found [lsort -unique [expr {[llength $launching] ? $launching : $checking}]]
+  if {[llength $found] != 1} {
+    error "[$cell name]/$pin has no single active clock edge: $found"
+  }
+  return [lindex $found 0]
+}
+
 # SINKS
-# Every clock pin below the clk port, through buffers and clock gates, macro clock pins included.
+# Every clock pin below the clk port, through buffers, inverters and clock gates, macro clock pins
+# included. A sink's latency counts from the clk edge that reaches its active edge through the
+# inverters of the tree, so a lockup latch is measured at the falling edge on GATE_N.
+set clock [get_clocks clk]
+set cells {}
+set edges {}
 set arrivals {}
-set pending [list [[$block findBTerm clk] getNet]]
+set pending [list [list [[$block findBTerm clk] getNet] 0]]
 while {[llength $pending]} {
-  set pending [lassign $pending net]
+  set pending [lassign $pending entry]
+  lassign $entry net inverted
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
+    set master [$inst getMaster]
     # Antenna diodes hang on clock nets after routing, and are no sinks.
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    if {[$master getName] eq "sg13g2_antennanp"} {
       continue
     }
+    if {![dict exists $cells [$master getName]]} {
+      dict set cells [$master getName] [lindex [get_lib_cells */[$master getName]] 0]
+    }
+    set cell [dict get $cells [$master getName]]
     set output {}
     foreach name {X Y GCLK} {
       set candidate [$inst findITerm $name]
@@ -83,39 +129,56 @@ while {[llength $pending]} {
     # A buffer with nothing on its output is a dummy load of the tree builder, not a sink.
     if {$output ne {}} {
       if {[$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
+        lappend pending [list [$output getNet] [expr {$inverted ^ [$cell is_inverter]}]]
       }
       continue
     }
-    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set pin [[$iterm getMTerm] getName]
+    set pin_name "[$inst getName]/$pin"
+    if {![dict exists $edges [$master getName]/$pin]} {
+      dict set edges [$master getName]/$pin [active_edge $cell $pin]
+    }
+    lassign [dict get $edges [$master getName]/$pin] edge role
+    set source_edge [expr {$inverted ? [dict get {rise fall fall rise} $edge] : $edge}]
+    set arrival [get_property [get_pins $pin_name] arrival_max_$edge]
     if {$arrival eq "" || $arrival > 1e10} {
       error "no clock arrival at $pin_name"
     }
-    lappend arrivals [list $arrival $pin_name [[$inst getMaster] isBlock]]
+    set latency [expr {$arrival - [sta::time_sta_ui [$clock time $source_edge]]}]
+    set kind [expr {[$master isBlock] ? "macro" : ($role eq "Latch En to Q" ? "latch" : "flop")}]
+    lappend arrivals [list $latency [string map {\\ {}} $pin_name] $edge $kind]
   }
 }
 if {[llength $arrivals] < 100} {
   error "found only [llength $arrivals] clock sinks below clk"
 }
+foreach kind {flop latch macro} {
+  set count($kind) [llength [lsearch -all -index 3 $arrivals $kind]]
+}
+if {!$count(macro)} {
+  error "no macro clock pin found below clk"
+}
 
 # FIGURES
 set sorted [lsort -real -index 0 $arrivals]
-lassign [lindex $sorted 0] earliest earliest_pin
-lassign [lindex $sorted end] latest latest_pin
+lassign [lindex $sorted 0] earliest earliest_pin earliest_edge
+lassign [lindex $sorted end] latest latest_pin latest_edge
 set skew [expr {$latest - $earliest}]
-set macro_arrivals [lmap sink $arrivals {expr {[lindex $sink 2] ? [lindex $sink 0] : [continue]}}]
-set mean [expr {[tcl::mathop::+ {*}[lmap sink $arrivals {lindex $sink 0}]] / [llength $arrivals]}]
+set macro_arrivals [lmap sink $arrivals {expr {[lindex $sink 3] eq "macro" ? [lindex $sink 0] : [continue]}}]
+set register_arrivals [lmap sink $arrivals {expr {[lindex $sink 3] ne "macro" ? [lindex $sink 0] : [continue]}}]
+set register_skew [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 
 set report_file $out/reports/clock_[string map {/ _} $stage]_${corner}.txt
 set report [open $report_file w]
 foreach line [list \
-  "stage $stage, corner $corner, $parasitics, late arrivals with the SDC's derates" \
-  "sinks [llength $arrivals] (macro clock pins [llength $macro_arrivals])" \
-  [format "insertion_ns %.3f (limit %.3f) at %s" $latest $insertion_limit $latest_pin] \
-  [format "earliest_ns %.3f at %s" $earliest $earliest_pin] \
-  [format "mean_ns %.3f" $mean] \
+  "stage $stage, corner $corner, $parasitics, late arrivals without the SDC's derates at each sink's active edge" \
+  "sinks [llength $arrivals] (flops $count(flop), lockup latches $count(latch), macro clock pins $count(macro))" \
+  [format "insertion_ns %.3f (limit %.3f) at %s %s" $latest $insertion_limit $latest_pin $latest_edge] \
+  [format "earliest_ns %.3f at %s %s" $earliest $earliest_pin $earliest_edge] \
   [format "skew_ns %.3f (limit %.3f)" $skew $skew_limit] \
+  [format "register_skew_ns %.3f (macro clock pins left out)" $register_skew] \
+  [format "register_mean_ns %.3f" $register_mean] \
   [format "macro_pins_ns %.3f to %.3f" [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]] {
   puts $line
   puts $report $line
