@@ -10,12 +10,13 @@ north and south. Every position in this note is in um from the die's southwest c
 
 We hand over the GDS, the final netlist, the SDC of each mode, the abstract LEF and the Liberty and SPEF of
 each corner, all written by ``make views`` from the final database, together with the test description. The
-figures below come from the final database of run final_9 and from sign-off run signoff_h, which was made on
-that database. Run H built final_9 with ``make signoff`` from an empty build folder, and the release run
-release_1_0 read the same database (see `Open and estimated items`_ for its verdict). Each figure names its
-run. The pin and tap tables are generated, and ``make pin-map``
-rewrites them from a final database and the tap currents of a sign-off run. The make variables
-``PIN_MAP_DB``, ``PIN_MAP_RUN``, ``PIN_MAP_IR`` and ``PIN_MAP_IR_RUN`` name the inputs and their runs.
+figures below come from the final database of run final_9, from sign-off run signoff_h, which was made on
+that database, and for the clock tree from run clocks_final_9b of our clock script on it. Run H built
+final_9 with ``make signoff`` from an empty build folder, and the release run release_1_0 read the same
+database (see `Open and estimated items`_ for its verdict). Each figure names its run. The pin and tap
+tables are generated, and ``make pin-map`` rewrites them from a final database and the tap currents of a
+sign-off run. The make variables ``PIN_MAP_DB``, ``PIN_MAP_RUN``, ``PIN_MAP_IR`` and ``PIN_MAP_IR_RUN`` name
+the inputs and their runs.
 
 Pins
 ====
@@ -69,68 +70,159 @@ Clock
 =====
 
 ``clk`` enters at the west end of the south edge, next to the clock generator, and is the first row of
-the south edge table. A trunk on Metal4
-and Metal5 takes it to a root in the logic band south of the bank block, and a balanced tree reaches the
-macros and the east-edge egress from there. ``reg_clk`` and ``tck`` enter on the south edge with the register
-port and the TAP.
+the south edge table. A trunk on Metal4 and Metal5 takes it to a root in the logic band south of the bank
+block, and a balanced tree reaches the macros and the east-edge egress from there. ``reg_clk`` and ``tck``
+enter on the south edge with the register port and the TAP.
 
-For the chip's clock balancing, the relevant figure is the mean arrival at the block's port registers. The
-port budgets are set against it (see `Port budgets`_), so the chip should treat each clock pin as a sink
-with that latency. Our clock script (``make clock-report``) also reports the latest and earliest of all
-sinks, macro clock pins included. All figures are on extracted wires.
+Timing at ``clk``
+-----------------
 
-.. list-table:: Clock insertion delay
+The Liberty timing models written by ``make views`` in run H (``gnateater_func_slow.lib``,
+``gnateater_func_fast.lib`` and the shift models) contain the block's clock tree. Their setup, hold and
+clock-to-output arcs count from the edge at the ``clk`` pin and already include the insertion delay, so the
+chip must not add a clock latency of its own at ``clk``. The models also give the range of the tree as
+minimum and maximum clock tree path arcs on ``clk``. The func and shift models carry the same values.
+
+.. list-table:: Clock tree path at ``clk`` in the Liberty models (ns)
    :header-rows: 1
-   :widths: 44 14 14 14 14
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - min rise
+     - min fall
+     - max rise
+     - max fall
+   * - slow
+     - 1.998
+     - 2.027
+     - 2.554
+     - 2.654
+   * - fast
+     - 0.855
+     - 0.876
+     - 1.213
+     - 1.256
+
+``write_timing_model`` leaves out the SDC's derates, and the model sessions leave out the SDC's driving cell
+at the ports, so these are nominal delays from an ideal edge at the pin. The chip times its own driver and
+wire up to ``clk``. The maximum fall is the latest sink, the falling edge at a lockup latch. It lies 45 ps
+below the clock script's figure at the slow corner and 17 ps below it at the fast corner, because the clock
+script includes the ``sg13g2_buf_4`` that the SDC puts on every input. With the same parasitics, that latch
+arrives at 2.654 ns without the driver and 2.699 ns with it (run clocks_check_9, run record "Clock skew
+measure").
+
+Clock tree
+----------
+
+We measure the tree with the clock script (``make clock-report``) at nominal cell and wire delays, without
+the SDC's 5% derates, taking the late (max) arrival at each sink's active edge. That is the rising edge at
+the flops and at the SRAM clock pins, and the falling edge at ``GATE_N`` of the 158 lockup latches
+(``sg13g2_dllrq_1``) on ``clk``, which opens them. Every sink of the tree counts, the 32 SRAM clock pins
+included, because the tree balances them too. The parasitics are the kit's extraction with capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one, the same as sign-off's.
+
+This is the measure that the specification's skew limit of 0.6 ns is held to. The setup and hold checks
+already apply the 5% OCV to launch and capture, so a skew taken between an early and a late derated arrival
+would count that margin twice. Late derates on every sink would only scale the skew by 1.05.
+
+.. list-table:: ``clk`` tree of final_9 (run clocks_final_9b, clock script)
+   :header-rows: 1
+   :widths: 46 18 18 18
 
    * - figure
      - slow (ns)
      - fast (ns)
      - limit (ns)
-     - run
-   * - ``clk``, mean at the 723 port registers (sign-off, port skew item)
+   * - insertion, latest sink (``scan_lockup_15_395/GATE_N``, fall)
+     - 2.699
+     - 1.273
+     - 3.0
+   * - earliest sink
+     - 2.090
+     - 0.907
+     -
+   * - skew over every sink
+     - 0.610
+     - 0.365
+     - 0.6
+   * - skew over the register sinks
+     - 0.594
+     - 0.365
+     -
+   * - mean over the register sinks
+     - 2.205
+     - 0.982
+     -
+   * - SRAM clock pins
+     - 2.090 to 2.230
+     - 0.914 to 1.007
+     -
+
+The clock script counts 7,915 sinks: 7,725 flops, 158 lockup latches and 32 SRAM clock pins. The register
+figures leave the SRAM clock pins out. The earliest sink is ``u_bank1.u_macro/A_BIST_CLK`` at the slow
+corner and ``u_sched.refill_sum[0]_reg/CLK`` at the fast corner.
+
+Release 1.0 is 10 ps over the skew limit: 0.610 ns at the slow corner in run clocks_final_9b. This is an
+open miss. The latest sink is the falling edge at a lockup latch, which arrives 89 ps after the rising edge
+at the same pin, while ``flow/cts.tcl`` balanced the tree on the rising edge at every sink. The fast corner
+passes, and so does the insertion delay at both corners.
+
+The figures first reported for release 1.0 (2.741 ns insertion and 0.547 ns skew at the slow corner, run
+final_9) took the late derated arrival, 1.05 times nominal, and the rising edge at every sink. They are
+replaced by the table above.
+
+Sign-off's figures
+------------------
+
+Sign-off (run signoff_h) reads the same parasitics. It takes each register clock pin at its active edge, at
+the midpoint of its early (0.95) and late (1.05) derated arrivals, which is close to nominal, and leaves the
+macro clock pins out. Over the 7,883 register clock pins of ``clk`` that gives a spread of 0.6005 ns at the
+slow corner, its figure ``clock_skew_ns``, to which sign-off holds no bar. The port budgets count from the
+mean of these arrivals over all registers of the clock (see `Port budgets`_).
+
+.. list-table:: Register clock arrivals in sign-off (run signoff_h, mode func)
+   :header-rows: 1
+   :widths: 12 16 14 14 14 30
+
+   * - clock
+     - register clock pins
+     - mean, slow (ns)
+     - mean, fast (ns)
+     - port registers
+     - port skew, slow (ns)
+   * - ``clk``
+     - 7,883
      - 2.181
      - 0.966
-     -
-     - clocks_h
-   * - ``clk``, latest sink (clock script)
-     - 2.741
-     - 1.296
-     - 3.0
-     - final_9
-   * - ``clk``, earliest sink (clock script)
-     - 2.194
-     - 0.953
-     -
-     - final_9
-   * - ``clk``, skew over every sink (clock script)
-     - 0.547
-     - 0.343
-     - 0.6
-     - final_9
-   * - ``reg_clk``, mean at the 76 port registers (sign-off)
+     - 723
+     - 0.185 (at most 0.5)
+   * - ``reg_clk``
+     - 83
      - 0.425
-     - 0.180
-     -
-     - clocks_h
-   * - ``tck``, mean at the 22 port registers (sign-off)
+     - 0.179
+     - 76
+     - 0.017 (at most 1.2)
+   * - ``tck``
+     - 192
      - 0.916
      - 0.415
-     -
-     - clocks_h
+     - 22
+     - 0.109 (at most 1.5)
 
-The clock script counts 7,915 sinks in final_9, of which 32 are macro clock pins (2.194 to 2.341 ns at the
-slow corner). Sign-off's skew between port registers of ``clk`` was 0.185 ns at the slow corner in
-clocks_h, against its bar of 0.5 ns. Run clocks_h is ``signoff run --only clocks -v`` on final_9, which
-prints the means that the full runs do not.
+Port skew is the largest distance of a port register's arrival from the mean over all registers. The 723
+port registers of ``clk`` average 2.166 ns at the slow corner. To balance the chip's tree against the block,
+the chip should treat ``clk`` as a sink whose own insertion delay is the mean over all registers. For
+timing, the Liberty models apply as they are.
 
 Port budgets
 ============
 
-Each budget is an external delay against the clock edge at the mean arrival of the port registers in the
-routed layout. An input budget is the time after that edge by which the chip delivers the input at our pin.
-An output budget is the time that the chip's path after our pin needs before the next edge. Every minimum
-delay is 0 ns, so an input may change from the edge on, and the block's outputs do not change before it.
+Each budget is an external delay against the clock edge at the mean arrival over all registers of its clock
+in the routed layout, as sign-off measures it (2.181 ns for ``clk`` at the slow corner, see `Sign-off's
+figures`_). The SDC gives that edge as a ``-reference_pin`` at the register nearest the mean. An input
+budget is the time after that edge by which the chip delivers the input at our pin. An output budget is
+the time that the chip's path after our pin needs before the next edge. Every minimum delay is 0 ns, so an
+input may change from the edge on, and the block's outputs do not change before it.
 Inputs are driven by ``sg13g2_buf_4`` and outputs load 10 fF. Clock uncertainty is 0.3 ns for setup and
 50 ps for hold, with 5% on-chip variation.
 
@@ -335,11 +427,15 @@ cells, 13.41 mV (1.12%) is left for the chip's grid up to our taps.
 Open and estimated items
 ========================
 
-The block is signed off. Run signoff_h, the sign-off run of ``make signoff`` from an empty build folder on
-final_9, ended in ``SIGNOFF PASS gnateater: 30 passed``, with setup +0.317 ns and hold +0.053 ns worst over
-every mode and corner. The release run release_1_0 (``signoff run --release`` on the same database, with
-the locked limits compared) ended in ``SIGNOFF PASS gnateater: 31 passed``. These items are open:
+Sign-off passed. Run signoff_h, the sign-off run of ``make signoff`` from an empty build folder on final_9,
+ended in ``SIGNOFF PASS gnateater: 30 passed``, with setup +0.317 ns and hold +0.053 ns worst over every
+mode and corner. The release run release_1_0 (``signoff run --release`` on the same database, with the
+locked limits compared) ended in ``SIGNOFF PASS gnateater: 31 passed``. Sign-off does not measure the
+specification's insertion and skew limits, and the clock script that does fails on the skew, so the block
+is not signed off. These items are open:
 
+* The skew of ``clk`` is 0.610 ns at the slow corner against the specification's limit of 0.6 ns (run
+  clocks_final_9b, see `Clock tree`_).
 * The chip's IR budget from its pads to our taps, and how the 2% is split between chip and block, are not
   given in our specification and are not known to us.
 
@@ -354,5 +450,4 @@ These figures are estimates or were not checked:
   at -40 C.
 * ``make views`` in run H read every view back in a fresh session and reported a port's arrival, and
   ``flow/check_abstract.tcl`` passed the abstract LEF on its outline, signal pins, supply pins,
-  obstructions and the empty TopMetal2. The clock latency that the Liberty timing models carry was not
-  compared with the figures of `Clock`_ for this note.
+  obstructions and the empty TopMetal2.
