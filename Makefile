@@ -26,11 +26,15 @@ all: place
 test:
 	bash tests/run.sh
 
+# A given database (GIVEN_DB=1, OUT its folder) is only read: the views, reports and own scripts then
+# run on it, and no stage is built. The ECO's targets use this.
+COMMON := flow/kit.tcl flow/layer_rc.tcl flow/common.tcl flow/key
+CONSTRAINTS := constraints/clocks.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl
+
+ifndef GIVEN_DB
 # STAGE KEYS
 # A stage is redone when the content of its inputs changes, never for a date. Each key holds the hash
 # of a stage's own scripts and of the key before it.
-COMMON := flow/kit.tcl flow/layer_rc.tcl flow/common.tcl flow/key
-CONSTRAINTS := constraints/clocks.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl
 KEY_synth := $(DESIGN) $(RTL) flow/kit.tcl flow/synth.tcl flow/abc_delay.script
 KEY_floorplan := $(OUT)/synth.key $(COMMON) flow/floorplan.tcl
 KEY_macros := $(OUT)/floorplan.key $(COMMON) flow/macros.tcl
@@ -86,6 +90,7 @@ $(OUT)/%.odb:
 
 synth: $(OUT)/synth.v
 floorplan macros pins pdn scan place cts groute droute eco reconnect final: %: $(OUT)/%.odb
+endif
 
 # The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell layouts.
 gds: $(OUT)/final.odb
@@ -210,8 +215,9 @@ early: $(OUT)/place.odb
 .PHONY: power power-bad
 POWER_STAGE ?= final
 POWER_DB ?= $(OUT)/$(POWER_STAGE).odb
+POWER_FOLDER ?= build/power/$(POWER_STAGE)
 power: $(POWER_DB)
-	tests/power/run.sh $(POWER_DB) build/power/$(POWER_STAGE)
+	tests/power/run.sh $(POWER_DB) $(POWER_FOLDER)
 
 power-bad: $(POWER_DB)
 	tests/power/bad.sh $(POWER_DB) build/power/bad
@@ -242,3 +248,108 @@ clean:
 	rm -rf $(OUT)
 
 -include model/model.mk
+
+# ECO 1: REVISION 2
+# Saturating drop counters and ID revision 2, made as a functional ECO on the released final database.
+# The released design above rebuilds unchanged. The ECO's RTL, bench and model changes are patches,
+# applied to a copy of rtl/, tb/ and model/ in the ECO's build folder.
+ECO_OUT := build/gnateater_eco1
+ECO_SRC := $(ECO_OUT)/src
+ECO_DESIGN := eco/design.json
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv model/*))
+ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+.PHONY: eco-src eco-synth eco1-except eco1 eco1-gds eco1-views eco1-signoff
+
+ifndef GIVEN_DB
+
+$(ECO_OUT)/reports $(ECO_OUT)/logs:
+	mkdir -p $@
+
+$(ECO_OUT)/src.key: FORCE | $(ECO_OUT)/reports $(ECO_OUT)/logs
+	@flow/key $@ $(ECO_SOURCES) $(ECO_PATCHES)
+
+$(ECO_SRC)/applied: $(ECO_OUT)/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch --quiet --batch -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# SATURATION BENCH
+# Each drop counter is preset near its top by a force on its flops, so this bench reaches inside the
+# design and runs apart from sign-off's bench, on the patched RTL and on a netlist.
+ECO_NETLIST ?= $(ECO_OUT)/final.v
+
+.PHONY: eco-saturation eco-saturation-netlist eco-saturation-bad
+
+eco-saturation: $(ECO_SRC)/applied
+	tests/saturation/run.sh rtl $(ECO_OUT)/saturation_rtl $(ECO_SRC)
+
+eco-saturation-netlist: $(ECO_SRC)/applied
+	tests/saturation/run.sh $(ECO_NETLIST) $(ECO_OUT)/saturation_$(basename $(notdir $(ECO_NETLIST))) $(ECO_SRC)
+
+eco-saturation-bad: $(ECO_SRC)/applied
+	tests/saturation/bad.sh $(ECO_SRC) $(ECO_OUT)/saturation_bad
+
+$(ECO_OUT)/synth.key: FORCE $(ECO_SRC)/applied | $(ECO_OUT)/reports $(ECO_OUT)/logs
+	@flow/key $@ $(ECO_DESIGN) $(ECO_RTL) flow/kit.tcl flow/synth.tcl flow/abc_delay.script
+
+# The released synthesis script, on the patched RTL.
+$(ECO_OUT)/synth.v: $(ECO_OUT)/synth.key
+	FLOW_DESIGN=$(ECO_DESIGN) FLOW_OUT=$(ECO_OUT) $(YOSYS) -c flow/synth.tcl > $(ECO_OUT)/logs/synth.log 2>&1 \
+	  || (tail -20 $(ECO_OUT)/logs/synth.log; exit 1)
+
+eco-synth: $(ECO_OUT)/synth.v
+
+# CONES
+# The registers that revision 2 changes, their fan-in cones in the ECO's netlist, and the released gates
+# that drive nothing once those registers take their new cones.
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,1P_512x64 2P_1024x32 2P_256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(master)_c2_bm_bist_slow_1p08V_125C.lib)
+
+$(ECO_OUT)/cones.tsv: $(ECO_OUT)/synth.v $(OUT)/final.odb eco/registers.txt flow/eco_cones.py
+	python3 flow/eco_cones.py --eco-synth $(ECO_OUT)/synth.v --released $(OUT)/final.v --registers eco/registers.txt \
+	  --liberty $(ECO_LIBERTY) --out $@ | tee $(ECO_OUT)/reports/cones.txt
+
+# The cells that the ECO removes, as the sign-off configuration lists them.
+eco1-except: $(ECO_OUT)/synth.v $(OUT)/final.odb
+	python3 flow/eco_cones.py --eco-synth $(ECO_OUT)/synth.v --released $(OUT)/final.v --registers eco/registers.txt \
+	  --liberty $(ECO_LIBERTY) --out $(ECO_OUT)/cones_except.tsv --frozen-except signoff/gnateater_eco1.removed.toml
+
+# ECO STAGE
+# The cones go into a copy of the released final database, which the stage writes as the ECO's final
+# database with its DEF and netlists.
+ECO_KEY := $(ECO_OUT)/synth.key $(OUT)/final.key $(COMMON) $(CONSTRAINTS) eco/registers.txt flow/eco_cones.py \
+  flow/eco1.tcl flow/extraction.tcl flow/reroute.tcl
+
+$(ECO_OUT)/eco.key: FORCE $(ECO_OUT)/synth.key $(OUT)/final.key | $(ECO_OUT)/reports $(ECO_OUT)/logs
+	@flow/key $@ $(ECO_KEY)
+
+$(ECO_OUT)/final.odb: $(ECO_OUT)/eco.key | $(ECO_OUT)/cones.tsv
+	RELEASED_OUT=$(OUT) ECO_CONES=$(ECO_OUT)/cones.tsv FLOW_OUT=$(ECO_OUT) $(OPENROAD) flow/eco1.tcl \
+	  > $(ECO_OUT)/logs/eco1.log 2>&1 || (tail -20 $(ECO_OUT)/logs/eco1.log; exit 1)
+
+eco1: $(ECO_OUT)/final.odb
+
+# VIEWS AND SIGN-OFF
+# The released targets run on the ECO's final database as a given one.
+ECO_MAKE := $(MAKE) GIVEN_DB=1 OUT=$(ECO_OUT)
+
+eco1-gds: $(ECO_OUT)/final.odb
+	$(ECO_MAKE) gds
+
+eco1-views: eco1-gds
+	$(ECO_MAKE) views
+
+eco1-signoff: eco1-views
+	$(ECO_MAKE) clock-report CLOCK_STAGE=final
+	$(ECO_MAKE) check-scan scan-shift xcheck SCAN_STAGE=final
+	$(ECO_MAKE) power POWER_STAGE=final POWER_FOLDER=build/power/eco1
+	$(MAKE) eco-saturation-netlist ECO_NETLIST=$(ECO_OUT)/synth.v
+	$(MAKE) eco-saturation-netlist ECO_NETLIST=$(ECO_OUT)/final.v
+	signoff run signoff/gnateater_eco1.toml
+endif

@@ -8,6 +8,10 @@ leave on a second 64-bit AXI4-Stream under a two-level scheduler, per-group toke
 driven by the radio's ACM profile, and IEEE 802.3br frame preemption. This note gives everything that can
 be seen at the block's ports and registers. The specification describes how the block does it.
 
+Two revisions exist. Revision 1 is release 1.0, and revision 2 is release 1.1, built from it as an ECO.
+They differ only in the ``ID`` value and in what a drop counter does at its top, and both are stated
+where they differ. ``ID`` tells them apart.
+
 We write ``QUEUES`` for the number of queues, which is 16 times the sizing parameter ``GROUPS``. ``GROUPS``
 is 8 in this design, so ``QUEUES`` is 128 and queue numbers 128 to 255 are dropped at ingress. Queue ``q``
 belongs to group ``q[7:4]`` and has index ``q[3:0]`` within it. ``MAX_FRAME`` is
@@ -485,7 +489,7 @@ register to its reset value.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x474E5401
+     - 0x474E5401 (revision 1), 0x474E5402 (revision 2)
      -
    * - 0x0001
      - ``CONTROL``
@@ -578,8 +582,12 @@ register to its reset value.
      - 0
      - [10:0] cells in the queue
 
-A write of any value to a drop counter clears it. The counters wrap at 2\ :sup:`32`. ``STATUS[0]`` always
-reads 1, because the port does not acknowledge before the initialization pass is over.
+A write of any value to a drop counter clears it. A clear that meets a counted drop in the same cycle
+leaves a count of one, so that no drop is lost. In revision 1 the counters wrap at 2\ :sup:`32`, from
+0xFFFFFFFF to 0. In revision 2 each counter stops at 0xFFFFFFFF and holds that value until a write clears
+it, so that software which takes a lower reading for a clear never mistakes a full counter for one.
+``STATUS[0]`` always reads 1, because the port does not acknowledge before the initialization pass is
+over.
 
 ``GROUP_RATE`` of 0xFFFF refills a bucket by 4,096 bytes every 256 cycles, 16 bytes per cycle, which is more
 than the block can send, so the reset values leave every group unshaped. ``QUEUE_QUANTUM`` is at least

@@ -23,6 +23,15 @@ step "sign-off mutants" \
   signoff run signoff/gnateater.toml --only mutants --out build/ci/mutants
 step "sign-off coverage" \
   signoff run signoff/gnateater.toml --only coverage --out build/ci/coverage
+step "revision 2 sources" make eco-src
+step "revision 2: saturation bench on the RTL" make eco-saturation
+step "revision 2: saturation bench on the released RTL" make eco-saturation-bad
+step "revision 2: sign-off lock, design and bench" \
+  signoff run signoff/gnateater_eco1.toml --only lock,design,bench --out build/ci/eco1_bench
+step "revision 2: sign-off mutants" \
+  signoff run signoff/gnateater_eco1.toml --only mutants --out build/ci/eco1_mutants
+step "revision 2: sign-off coverage" \
+  signoff run signoff/gnateater_eco1.toml --only coverage --out build/ci/eco1_coverage
 step "flow through placement" make place
 if [ -f build/gnateater/place.odb ]; then
   step "early sign-off on the placed design" signoff run signoff/gnateater.toml --early build/gnateater/place.odb
