@@ -178,17 +178,9 @@ names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one wherever a chain changes clock domain or clock-tree branch"
 
 # SATURATION
-# The saturation bench presets each drop counter by a force on its flops, which sign-off's own bench may
-# not do, so it is an extra bench for coverage and mutants, and it runs on the netlists in make.
-[[extra_bench]]
-top = "gnateater_saturation_tb"
-files = ["build/gnateater_eco1/src/model/gnateater_model_pkg.sv", "build/gnateater_eco1/src/tb/gnateater_tb_pkg.sv",
-         "build/gnateater_eco1/src/tb/csr_driver.sv", "build/gnateater_eco1/src/tb/ingress_driver.sv",
-         "build/gnateater_eco1/src/tb/egress_monitor.sv", "build/gnateater_eco1/src/tb/acm_driver.sv",
-         "build/gnateater_eco1/src/tb/gnateater_saturation_tb.sv"]
-inc = ["build/gnateater_eco1/src/model", "build/gnateater_eco1/src/tb"]
-plusargs = [""]
-
+# The saturation bench presets each drop counter by a force on its flops, which sign-off's bench may not
+# do. As an extra bench it would not build for the mutants, whose RTL has no hierarchy to force, so it
+# runs in make on the RTL and the netlists, and its faults are planted here.
 [[fault]]
 name = "drop_counter_wrap"
 build = "make eco-src && patch -p1 -d build/gnateater_eco1/src < tests/faults/drop_counter_wrap.patch"
