@@ -289,6 +289,27 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 500 -obstruction_aware -apply_ndr none -repair_clock_nets
 
+# STRIP TREE
+# The tree builder put ten buffers of the strip's tree between the tail and head RAMs, so their nets
+# crossed the control row twice. Routed around the RAMs, the leaves below them came 0.18 ns later than
+# estimated and held the latest sinks of final_9. Such buffers move south into the strip at the same x.
+set strip_y [expr {$sum_y(strip) / [llength $members(strip)]}]
+set pending [list $tap(strip)]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {![$iterm isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set location [[$iterm getInst] getLocation]
+    if {[microns [lindex $location 1]] > $control_bottom} {
+      place_buffer [$iterm getInst] [microns [lindex $location 0]] $strip_y
+    }
+    lappend pending [$output getNet]
+  }
+}
+
 # SINKS ON BRANCH NETS
 # The tree builder left some sinks, lockup latches most of all, on nets that also drive buffers of the
 # tree. There they took the slew of a long branch wire (199 ps against 150 ps at the typical corner in
@@ -418,8 +439,12 @@ dict for {macro pins} $macro_pins {
 # the extremes, and balancing the branches' mean arrivals left them 0.685 ns apart on final_5. The
 # tree builder balances only within a tap.
 set_propagated_clock [all_clocks]
+set clock_fall [sta::time_sta_ui [[get_clocks clk] time fall]]
 
+# A lockup latch opens on the falling edge at GATE_N, which reached the strip's leaves 90 ps after the
+# rising one on final_9, since each balance buffer falls slower than it rises.
 proc sink_arrivals {net} {
+  global clock_fall
   set arrivals {}
   set pending [list $net]
   while {[llength $pending]} {
@@ -438,7 +463,11 @@ proc sink_arrivals {net} {
       }
       if {$output_iterm eq "NULL"} {
         set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        lappend arrivals [get_property $pin arrival_max_rise]
+        if {[[$iterm getMTerm] getName] eq "GATE_N"} {
+          lappend arrivals [expr {[get_property $pin arrival_max_fall] - $clock_fall}]
+        } else {
+          lappend arrivals [get_property $pin arrival_max_rise]
+        }
       }
     }
   }
