@@ -9,8 +9,17 @@ read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 set patch_nets [nets_with_patches]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use sg13g2_buf_1
+
+# LAYERS
+# The guides of the new nets take the same track reserves as the released global route. Without them a
+# route of this stage put its guides on Metal2 as if it were free, and after seven passes the detailed
+# router still had 390 violations, most of them on Metal2 around the drop counters.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # RELEASED STATE
 # Every released cell keeps its place, and the nets whose pins change are the only ones routed again.
@@ -66,8 +75,9 @@ proc find_inst {name} {
 }
 
 # MEETING NETS
-# Where a cone reads a register, macro or port, it takes that pin's net in the released database.
-# Each constant gets a tie cell of its own.
+# Where a cone reads a register, macro or port, or a net that simulates equal to a released one, it
+# takes that pin's net in the released database. A net equal to a released one inverted gets an
+# inverter of its own, and each constant a tie cell of its own.
 set new_insts {}
 set net_of {}
 dict for {name leaf} $leaves {
@@ -79,6 +89,17 @@ dict for {name leaf} $leaves {
         error "eco1: $first is not in the released database"
       }
       set net [[$inst findITerm $second] getNet]
+    }
+    inverted {
+      set inst [find_inst $first]
+      if {$inst eq "NULL"} {
+        error "eco1: $first is not in the released database"
+      }
+      set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] eco1_inverter_[llength $new_insts]]
+      lappend new_insts $inverter
+      [$inverter findITerm A] connect [[$inst findITerm $second] getNet]
+      set net [odb::dbNet_create $block eco1_inverted_net_[llength $new_insts]]
+      [$inverter findITerm Y] connect $net
     }
     port {
       set port [$block findBTerm $name]
@@ -186,34 +207,68 @@ if {[llength $unexpected] || [llength $missing]} {
 }
 
 # PLACEMENT
-# A new cell starts at the centre of the cells that it shares nets with, and is then legalized into
-# free sites while every released cell is held FIRM.
+# A new cell starts near the cells that it shares nets with. Cells inside a cone have only new
+# neighbours, so the starts are found by repeated averaging with the released cells fixed. Those starts
+# crowd the cones into the registers' neighbourhood, and a route from there still had 1,501
+# violations after its second pass. Global placement of the new cells alone spread them far enough to
+# need 252 buffers, and giving them the sites of the removed cells sent some 1.5 mm east, where the
+# route stalled at 500 violations on Metal4 beside the power straps. So the new cells are legalized near
+# their starts with two sites of padding on each side, which leaves the router room between them,
+# while every released cell is held FIRM.
+set neighbours {}
 foreach inst $new_insts {
-  set x 0
-  set y 0
-  set count 0
+  set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour ne $inst && [$neighbour getPlacementStatus] ne "NONE"} {
-        lassign [$neighbour getLocation] nx ny
-        incr x $nx
-        incr y $ny
-        incr count
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
       }
     }
   }
-  if {$count} {
-    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-  } else {
-    lassign [[$block getCoreArea] ll] x y
-    $inst setLocation $x $y
+  dict set neighbours $inst $found
+}
+set core [$block getCoreArea]
+set position {}
+foreach inst $new_insts {
+  dict set position $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+  set next {}
+  foreach inst $new_insts {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach other [dict get $neighbours $inst] {
+      if {[dict exists $position $other]} {
+        lassign [dict get $position $other] nx ny
+      } else {
+        lassign [$other getLocation] nx ny
+      }
+      set x [expr {$x + $nx}]
+      set y [expr {$y + $ny}]
+      incr count
+    }
+    dict set next $inst [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : [dict get $position $inst]}]
   }
+  set position $next
+}
+
+foreach inst $new_insts {
+  lassign [dict get $position $inst] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $released_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend locked $inst
+  }
 }
 
 # REPAIR
@@ -240,13 +295,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05
 hold_released 0
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $released_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend locked $inst
-  }
-}
+set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left 2 -right 2
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -1,4 +1,5 @@
 import argparse
+import random
 import re
 import sys
 from collections import defaultdict
@@ -27,18 +28,73 @@ def connections(text):
     return pins
 
 
-def output_pins(libraries):
-    outputs = defaultdict(set)
-    for path in libraries:
-        cell = None
+# LIBERTY
+# Output pins and their functions, in the Liberty syntax of the kit ("!", "*", "+", "^").
+def read_liberty(paths):
+    outputs, functions = defaultdict(set), {}
+    for path in paths:
+        cell = pin = None
+        direction = ""
         for line in open(path):
-            if found := re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line):
+            if found := re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line):
                 cell = found[1]
             elif found := re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line):
-                pin = found[1]
+                pin = re.sub(r"\[.*", "", found[1])
             elif re.match(r"\s*direction\s*:\s*\"?output", line) and cell:
-                outputs[cell].add(re.sub(r"\[.*", "", pin))
-    return outputs
+                outputs[cell].add(pin)
+            elif (found := re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)) and cell and pin in outputs[cell]:
+                functions[(cell, pin)] = found[1]
+    return outputs, functions
+
+
+def compile_function(text):
+    """A Liberty function as a Python function of a dict of pin values and the all-ones mask."""
+    tokens = re.findall(r"\w+|[!*+^()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(mask ^ {primary()})"
+        if token == "(":
+            inner = disjunction()
+            take()
+            return f"({inner})"
+        if token in ("0", "1"):
+            return "0" if token == "0" else "mask"
+        return f"pins[{token!r}]"
+
+    def conjunction():
+        terms = [primary()]
+        while peek() == "*" or (peek() not in (None, "+", "^", ")")):
+            if peek() == "*":
+                take()
+            terms.append(primary())
+        return " & ".join(terms)
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        return " ^ ".join(f"({term})" for term in terms)
+
+    def disjunction():
+        terms = [exclusive()]
+        while peek() == "+":
+            take()
+            terms.append(exclusive())
+        return " | ".join(f"({term})" for term in terms)
+
+    return eval(f"lambda pins, mask: {disjunction()}")
 
 
 class Netlist:
@@ -75,47 +131,120 @@ class Netlist:
         return self.instances[name][0]
 
     def is_gate(self, name):
-        master = self.master(name)
-        return not master.startswith(SEQUENTIAL) and not master.startswith("sg13g2_tie")
+        return not self.master(name).startswith(SEQUENTIAL)
 
 
 def is_output(netlist, name, pin):
     return re.sub(r"\[.*", "", pin) in OUTPUTS[netlist.master(name)]
 
 
+# SIMULATION
+# Both netlists are simulated on the same random values of their registers, latches, clock gates,
+# macros and ports, which keep their names. The patterns come in blocks with a one in half, then
+# three quarters, 15 in 16 and 255 in 256 of the bits, and the mirrored densities, so that wide ANDs
+# and ORs (a counter at all ones) take both values. scan_en is 0, as in functional mode.
+WORDS = 4096
+DENSITIES = (1, 2, 4, 8)
+
+
+class Simulator:
+    def __init__(self, netlist, seed_of):
+        self.netlist, self.seed_of, self.values = netlist, seed_of, {}
+
+    def value(self, net):
+        pending = [net]
+        while pending:
+            net = pending[-1]
+            if net in self.values:
+                pending.pop()
+                continue
+            if net in self.netlist.inputs:
+                self.values[net] = 0 if net == "scan_en" else self.seed_of(("port", net))
+                pending.pop()
+                continue
+            if net not in self.netlist.drivers:
+                self.values[net] = self.seed_of(("floating", net))
+                pending.pop()
+                continue
+            name, pin = self.netlist.drivers[net]
+            master, pins = self.netlist.instances[name]
+            function = FUNCTIONS.get((master, re.sub(r"\[.*", "", pin)))
+            if master.startswith(SEQUENTIAL) and not master.startswith("sg13g2_tie") or function is None:
+                self.values[net] = self.seed_of(("state", name, pin if not function or "IQ" not in function else function))
+                pending.pop()
+                continue
+            inputs = {other_pin: other for other_pin, other in pins.items() if not is_output(self.netlist, name, other_pin)}
+            missing = [other for other in inputs.values() if other not in self.values]
+            if missing:
+                pending.extend(missing)
+                continue
+            self.values[net] = COMPILED[function]({pin: self.values[other] for pin, other in inputs.items()}, MASK)
+            pending.pop()
+        return self.values[net]
+
+
+def seeds():
+    known = {}
+    generator = random.Random(1)
+
+    def block(ones):
+        word = generator.getrandbits(WORDS // 8)
+        for _ in range(ones - 1):
+            word |= generator.getrandbits(WORDS // 8)
+        return word
+
+    def seed_of(key):
+        if key[0] == "state" and key[2] == "IQN":
+            return MASK ^ seed_of(("state", key[1], "IQ"))
+        if key not in known:
+            value = 0
+            for ones in DENSITIES:
+                value = (value << WORDS // 8) | block(ones)
+            for ones in DENSITIES:
+                value = (value << WORDS // 8) | ((1 << WORDS // 8) - 1) ^ block(ones)
+            known[key] = value
+        return known[key]
+    return seed_of
+
+
 # CONES
-# A cone runs back from a register's data pin through gates and stops at registers, latches, clock
-# gates, macros, ports and tie cells.
-def cone(netlist, net, gates, leaves):
+# A cone runs back from a register's data pin through gates, and stops at a net whose simulated values
+# equal those of a released net (or their complement, through a new inverter), or at registers,
+# latches, clock gates, macros, ports and tie cells.
+def cone(netlist, net, gates, leaves, match):
     pending = [net]
     while pending:
         net = pending.pop()
+        if net in leaves or net in gates:
+            continue
         if net in netlist.inputs:
             leaves[net] = ("port", net)
             continue
         if net not in netlist.drivers:
             sys.exit(f"eco_cones: {net} has no driver")
+        if found := match(net):
+            leaves[net] = found
+            continue
         name, pin = netlist.drivers[net]
         if not netlist.is_gate(name):
             leaves[net] = ("tie", netlist.master(name), pin) if netlist.master(name).startswith("sg13g2_tie") else ("pin", name, pin)
             continue
-        if name in gates:
-            continue
-        gates.add(name)
+        gates[net] = name
         _, pins = netlist.instances[name]
         pending += [other for other_pin, other in pins.items() if not is_output(netlist, name, other_pin)]
 
 
 # SWEEP
 # The gates of the released netlist that drive nothing once the changed registers' data pins are
-# taken off their nets. Antenna diodes load a net without reading it.
-def swept(netlist, registers):
+# taken off their nets. Antenna diodes load a net without reading it, and a net that a cone now reads
+# stays.
+def swept(netlist, registers, read):
     taken = {(register, "D") for register in registers}
     removed = set()
     pending = [netlist.instances[register][1]["D"] for register in registers]
     while pending:
         net = pending.pop()
-        if net not in netlist.drivers or net in netlist.inputs:
+        if net not in netlist.drivers or net in netlist.inputs or net in read:
             continue
         readers = [(name, pin) for name, pin in netlist.loads[net]
                    if (name, pin) not in taken and name not in removed and netlist.master(name) != "sg13g2_antennanp"]
@@ -138,22 +267,49 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--frozen-except")
 arguments = parser.parse_args()
 
-OUTPUTS = output_pins(arguments.liberty)
+OUTPUTS, FUNCTIONS = read_liberty(arguments.liberty)
+COMPILED = {text: compile_function(text) for text in set(FUNCTIONS.values())}
+MASK = (1 << WORDS) - 1
 registers = [line.split()[0] for line in open(arguments.registers) if line.strip() and not line.startswith("#")]
 new = Netlist(arguments.eco_synth, OUTPUTS)
 released = Netlist(arguments.released, OUTPUTS)
+seed_of = seeds()
+new_values, released_values = Simulator(new, seed_of), Simulator(released, seed_of)
 
-gates, leaves = set(), {}
+# Every released net driven by a gate, by its values. The changed registers' own data nets are left
+# out, since they carry the old function.
+cut = {released.instances[register][1]["D"] for register in registers}
+by_value = {}
+for net, (name, pin) in released.drivers.items():
+    if net in cut or released.master(name) == "sg13g2_antennanp":
+        continue
+    value = released_values.value(net)
+    if value not in (0, MASK):
+        by_value.setdefault(value, net)
+
+
+def match(net):
+    value = new_values.value(net)
+    for wanted, kind in ((value, "pin"), (MASK ^ value, "inverted")):
+        if wanted in by_value:
+            other = by_value[wanted]
+            name, pin = released.drivers[other]
+            return (kind, name, pin)
+    return None
+
+
+gates, leaves = {}, {}
 for register in registers:
     if register not in new.instances or register not in released.instances:
         sys.exit(f"eco_cones: register {register} is not in both netlists")
-    cone(new, new.instances[register][1]["D"], gates, leaves)
-removed = swept(released, registers)
+    cone(new, new.instances[register][1]["D"], gates, leaves, match)
+read = {released.instances[name][1][pin] for kind, name, pin in (leaf for leaf in leaves.values() if leaf[0] in ("pin", "inverted"))}
+removed = swept(released, registers, read)
 
 # The edit list read by the ECO stage: gates with their masters and pins, the nets where the cones
 # meet the released design, and each changed register's new data net.
 with open(arguments.out, "w") as out:
-    for name in sorted(gates):
+    for name in sorted(gates.values()):
         master, pins = new.instances[name]
         out.write(f"gate\t{name}\t{master}\n")
         for pin, net in sorted(pins.items()):
@@ -165,12 +321,14 @@ with open(arguments.out, "w") as out:
     for name in sorted(removed):
         out.write(f"removed\t{name}\t{released.master(name)}\n")
 
-diodes = sum(released.master(name) == "sg13g2_antennanp" for name in removed)
-ties = sum(leaf[0] == "tie" for leaf in leaves.values())
+kinds = defaultdict(int)
+for leaf in leaves.values():
+    kinds[leaf[0]] += 1
 print(f"eco_cones: {len(registers)} registers, {len(gates)} gates in their cones, {len(leaves)} nets where the cones "
-      f"meet the released design ({ties} constants)")
+      f"meet the released design ({kinds['pin']} equal to a released net, {kinds['inverted']} inverted, "
+      f"{kinds['port']} ports, {kinds['tie']} constants)")
 print(f"eco_cones: {len(removed)} released cells drive nothing once those registers are rewired "
-      f"({diodes} antenna diodes among them)")
+      f"({sum(released.master(name) == 'sg13g2_antennanp' for name in removed)} antenna diodes among them)")
 
 # The removed cells, as the sign-off configuration's [frozen] except list.
 if arguments.frozen_except:

@@ -18,22 +18,26 @@ start = "build/gnateater/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the cells that the ECO removes are the released gates that only the changed registers read"
 
-# The bounds are derived from the cones before the run (runs/eco_1_1.rst).
+# Bounds derived from the cones on the release database before the run (runs/eco_1_1.rst): 487 cone
+# gates, 70 inverters, at most 64 buffers for fanout and slew and 9 antenna diodes; the 318 predicted
+# cells; and the nets whose pins change (557 new, up to 64 for buffers, 577 released, 318 removed, and
+# the 23 rule nets that every reroute routes again), doubled for the neighbours that the router moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 630
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+min = 318
+max = 318
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 3080
 
 # MACROS
 [[macro]]
