@@ -134,13 +134,14 @@ correlate:
 	  CORRELATE_OUT=flow/layer_rc.tcl CORRELATE_RUN=$(CORRELATE_NAME) openroad -python -exit flow/correlate.py
 
 # SIGN-OFF
-# The whole rebuild from a clean checkout, the command and the project's own scripts. The clock figures
-# are read on the final database.
+# The whole rebuild from a clean checkout, the command and the project's own scripts, for release 1.0
+# and then for the ECO of release 1.1. The clock figures are read on the final database.
 signoff: views
 	$(MAKE) clock-report CLOCK_STAGE=final
 	$(MAKE) check-scan scan-shift xcheck SCAN_STAGE=final
 	$(MAKE) power POWER_STAGE=final
 	signoff run signoff/gnateater.toml
+	$(MAKE) eco1-signoff
 
 # MODE TIMING
 # Setup and hold of each mode at each corner, one session each, as sign-off reads them.

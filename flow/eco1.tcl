@@ -273,8 +273,9 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Only the new nets may be buffered or their cells resized: every released net and every released
-# cell but the changed registers is dont_touch, so the repair cannot move the released design.
-# The changed registers stay free, since a buffer in front of a pin needs its cell free too.
+# cell but the changed registers is dont_touch, so the repair cannot move the released design. The
+# changed registers stay free, since a buffer in front of a pin needs its cell free too, and no larger
+# scan flop may be used, so none is resized.
 proc hold_released {hold} {
   global block released_places registers
   set free [lmap name [dict keys $registers] {find_inst $name}]
@@ -289,14 +290,21 @@ proc hold_released {hold} {
     }
   }
 }
+set_dont_use {sg13g2_sdf* sg13g2_dfrbp*}
+# The resynthesized cones were mapped for an 8 ns target without wires, and the counters' carry ran
+# 0.75 ns past the period at placement in the first run on final_10, so setup is repaired on the new
+# cells as it is on the released ones in placement. Only sizing is allowed: buffering, cloning and pin
+# swaps reconnect released nets, which are dont_touch (ODB-0373).
 hold_released 1
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp -max_passes 200 -sequence "sizeup"
 repair_timing -hold -hold_margin 0.05
 hold_released 0
 
 set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left 2 -right 2
 detailed_placement
+set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -279,20 +279,56 @@ new_values, released_values = Simulator(new, seed_of), Simulator(released, seed_
 # Every released net driven by a gate, by its values. The changed registers' own data nets are left
 # out, since they carry the old function.
 cut = {released.instances[register][1]["D"] for register in registers}
-by_value = {}
+by_value = defaultdict(list)
 for net, (name, pin) in released.drivers.items():
     if net in cut or released.master(name) == "sg13g2_antennanp":
         continue
     value = released_values.value(net)
     if value not in (0, MASK):
-        by_value.setdefault(value, net)
+        by_value[value].append(net)
+
+
+# DEPTH
+# Gates between a net and the registers, macros and ports. A released net can stand in for a new one
+# only if it is no deeper: the first cut of the cones took the released decode of a counter's clear,
+# 15 gates deep and built to enter the last gate of the old counter, as the head of the new counter's
+# 13-gate chain, and missed setup by 3.6 ns at placement. Two gates more still missed by 0.8 ns.
+def depths(netlist):
+    found = {}
+
+    def depth(net):
+        pending = [net]
+        while pending:
+            net = pending[-1]
+            if net in found:
+                pending.pop()
+                continue
+            driver = netlist.drivers.get(net)
+            if not driver or not netlist.is_gate(driver[0]):
+                found[net] = 0
+                pending.pop()
+                continue
+            name, _ = driver
+            inputs = [other for pin, other in netlist.instances[name][1].items() if not is_output(netlist, name, pin)]
+            missing = [other for other in inputs if other not in found]
+            if missing:
+                pending.extend(missing)
+                continue
+            found[net] = 1 + max((found[other] for other in inputs), default=0)
+            pending.pop()
+        return found[net]
+    return depth
+
+
+new_depth, released_depth = depths(new), depths(released)
 
 
 def match(net):
     value = new_values.value(net)
     for wanted, kind in ((value, "pin"), (MASK ^ value, "inverted")):
-        if wanted in by_value:
-            other = by_value[wanted]
+        candidates = [other for other in by_value.get(wanted, []) if released_depth(other) <= new_depth(net)]
+        if candidates:
+            other = min(candidates, key=released_depth)
             name, pin = released.drivers[other]
             return (kind, name, pin)
     return None

@@ -47,3 +47,8 @@ eco_h1,eco,-0.184,-1.411,0.025,0,,1035115,61610,closure_h.rst
 eco_h,eco,0.151,0.000,0.024,0,,1035431,61655,closure_h.rst
 final_9,final,0.317,0.000,0.053,0,,1035431,61655,closure_h.rst
 signoff_h,signoff,0.317,0.000,0.053,0,0,1035431,61655,closure_h.rst
+cts_8,cts,0.118,0.000,0.028,,,,,cts_active_edge.rst
+cts_9,cts,0.120,0.000,0.045,,,1023432,60454,cts_active_edge.rst
+groute_8,groute,0.013,0.000,0.041,0,,1028928,60686,cts_active_edge.rst
+droute_9,droute,0.019,0.000,0.038,0,,1033484,61523,cts_active_edge.rst
+eco_10,eco,0.178,0.000,0.015,0,,1035710,61782,cts_active_edge.rst

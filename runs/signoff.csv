@@ -13,16 +13,16 @@ gnateater,bench_enqueue_preempt_gbps,6.4
 gnateater,bench_express_wait_cycles,20
 gnateater,bench_frame_65_gbps,4.333
 gnateater,bench_frame_gbps,6.284
-gnateater,cell_area_um2,1.03543e+06
+gnateater,cell_area_um2,1.03571e+06
 gnateater,core_area_um2,5.14586e+06
 gnateater,die_area_um2,5.24666e+06
-gnateater,excepted_endpoints,13932
+gnateater,excepted_endpoints,13928
 gnateater,exceptions,14
-gnateater,hold_slack_ns,0.052935
+gnateater,hold_slack_ns,0.041693
 gnateater,max_delays_ns,10
 gnateater,period_ns,10
-gnateater,power_mw,135.487
-gnateater,setup_slack_ns,0.316848
+gnateater,power_mw,135.448
+gnateater,setup_slack_ns,0.397785
 gnateater,synth_cells,41025
-gnateater,timed_endpoints,83520
-gnateater,wire_length_um,4.7638e+06
+gnateater,timed_endpoints,83518
+gnateater,wire_length_um,4.76279e+06

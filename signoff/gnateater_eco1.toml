@@ -18,9 +18,9 @@ start = "build/gnateater/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the cells that the ECO removes are the released gates that only the changed registers read"
 
-# Bounds derived from the cones on the release database before the run (runs/eco_1_1.rst): 487 cone
-# gates, 70 inverters, at most 64 buffers for fanout and slew and 9 antenna diodes; the 318 predicted
-# cells; and the nets whose pins change (557 new, up to 64 for buffers, 577 released, 318 removed, and
+# Bounds derived from the cones on the release database before the run (runs/eco_1_1.rst): 552 cone
+# gates, 84 inverters, at most 70 buffers for fanout and slew and 9 antenna diodes; the 401 predicted
+# cells; and the nets whose pins change (636 new, up to 70 for buffers, 567 released, 401 removed, and
 # the 23 rule nets that every reroute routes again), doubled for the neighbours that the router moves.
 [[goal]]
 figure = "cells_moved"
@@ -28,16 +28,16 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 630
+max = 715
 
 [[goal]]
 figure = "cells_removed"
-min = 318
-max = 318
+min = 401
+max = 401
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3080
+max = 3394
 
 # MACROS
 [[macro]]
