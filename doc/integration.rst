@@ -5,18 +5,25 @@ Gnateater-TM integration notes
 Gnateater-TM is the QoS scheduler of the modem, one flat block in IHP SG13G2 that runs at 100 MHz at the slow
 corner. It sits between the Ethernet switch on its west side and the radio framer across a channel on its east
 side, and it takes its core clock from the modem's clock generator at its southwest corner. The die of run
-final_9 is 2,798.40 x 1,874.88 um, with the core inset by 10.08 um on the west and east and 11.34 um on the
+final_10 is 2,798.40 x 1,874.88 um, with the core inset by 10.08 um on the west and east and 11.34 um on the
 north and south. Every position in this note is in um from the die's southwest corner.
 
 We hand over the GDS, the final netlist, the SDC of each mode, the abstract LEF and the Liberty and SPEF of
-each corner, all written by ``make views`` from the final database, together with the test description. The
-figures below come from the final database of run final_9, from sign-off run signoff_h, which was made on
-that database, and for the clock tree from run clocks_final_9b of our clock script on it. Run H built
-final_9 with ``make signoff`` from an empty build folder, and the release run release_1_0 read the same
-database (see `Open and estimated items`_ for its verdict). Each figure names its run. The pin and tap
-tables are generated, and ``make pin-map`` rewrites them from a final database and the tap currents of a
-sign-off run. The make variables ``PIN_MAP_DB``, ``PIN_MAP_RUN``, ``PIN_MAP_IR`` and ``PIN_MAP_IR_RUN`` name
-the inputs and their runs.
+each corner, all written by ``make views`` from the final database, together with the test description.
+This note is for release 1.0.1. Its figures come from the final database of run final_10, from sign-off run
+record_101 on that database, and for the clock tree from run clocks_final_10 of our clock script on it.
+final_10 was rebuilt from the clock tree stage on, with the clock tree fix, on the placed database of
+release 1.0 (final_9, run H). Each figure names its run.
+
+Release 1.1 is an ECO on final_10 that keeps the pins, the supply taps, the outline and the clock tree, so
+this note holds for it as well. It has a sign-off of its own, and its figures go in the README and in the
+run record "Release 1.1: saturating drop counters and ID revision 2, as an ECO".
+
+The pin and tap tables are generated, and ``make pin-map`` rewrites them from a final database and the tap
+currents of a sign-off run. The make variables ``PIN_MAP_DB``, ``PIN_MAP_RUN``, ``PIN_MAP_IR`` and
+``PIN_MAP_IR_RUN`` name the inputs and their runs. The tables below were written from final_9 and the tap
+currents of signoff_h. The pins and taps of final_10 are the same, because the PINS section of its DEF is
+identical to that of final_9.
 
 Pins
 ====
@@ -34,7 +41,7 @@ and east edges.
 Supply
 ======
 
-The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. In run final_9 the
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. In run final_10 the
 TopMetal1 straps are 10 um wide, with one strap of each net every 50 um. The two nets alternate, so a strap
 stands every 25 um. The first ``VDD`` strap is centred at x = 22.58 um and the first ``VSS`` strap at
 x = 47.58 um, and all of them run the full height of the die. The Metal5 straps are 5 um wide, one of each net
@@ -49,7 +56,10 @@ The currents below are those of sign-off's static IR drop analysis at the heavie
 BIST (see `Static IR drop`_). The analysis writes the current of each resistor of the grid, and
 ``flow/pin_map.tcl`` adds up, for each tap, the resistors that leave the tap's pin. The five taps of each
 rail carry the BIST power divided by 1.2 V, within rounding. Static currents scale with power, so at 1.25
-times the power each tap carries 1.25 times its figure.
+times the power each tap carries 1.25 times its figure. The table holds the currents of signoff_h. The
+supply nets of final_10 are the same as those of final_9 in the DEF, and the currents of record_101, summed
+in the same way, are within 0.02 mA of the table at every tap (112.88 mA on ``VDD`` and 112.87 mA on
+``VSS``).
 
 .. include:: pin_map.rst
    :start-after: .. supply taps
@@ -60,8 +70,8 @@ Top metals
 
 TopMetal1 holds the block's straps and taps over the whole die, so the chip should route nothing on
 TopMetal1 across the block. TopMetal2 belongs to the chip, and the whole block area is free on it. The table
-counts the shapes of the final database on both layers. A KLayout count of the GDS of run final_9 also found
-no shape on TopMetal2 (and 18,509 on TopMetal1).
+counts the shapes of the final database of final_9 on both layers. A KLayout count of the GDS found no
+shape on TopMetal2 and 18,509 on TopMetal1, in final_9 and in final_10 alike.
 
 .. include:: pin_map.rst
    :start-after: .. top metals
@@ -77,13 +87,13 @@ enter on the south edge with the register port and the TAP.
 Timing at ``clk``
 -----------------
 
-The Liberty timing models written by ``make views`` in run H (``gnateater_func_slow.lib``,
+The Liberty timing models written by ``make views`` on final_10 (``gnateater_func_slow.lib``,
 ``gnateater_func_fast.lib`` and the shift models) contain the block's clock tree. Their setup, hold and
 clock-to-output arcs count from the edge at the ``clk`` pin and already include the insertion delay, so the
 chip must not add a clock latency of its own at ``clk``. The models also give the range of the tree as
 minimum and maximum clock tree path arcs on ``clk``. The func and shift models carry the same values.
 
-.. list-table:: Clock tree path at ``clk`` in the Liberty models (ns)
+.. list-table:: Clock tree path at ``clk`` in the Liberty models of final_10 (ns)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -93,23 +103,26 @@ minimum and maximum clock tree path arcs on ``clk``. The func and shift models c
      - max rise
      - max fall
    * - slow
-     - 1.998
-     - 2.027
-     - 2.554
-     - 2.654
+     - 1.992
+     - 2.018
+     - 2.439
+     - 2.448
    * - fast
-     - 0.855
-     - 0.876
-     - 1.213
-     - 1.256
+     - 0.852
+     - 0.873
+     - 1.184
+     - 1.200
 
 ``write_timing_model`` leaves out the SDC's derates, and the model sessions leave out the SDC's driving cell
 at the ports, so these are nominal delays from an ideal edge at the pin. The chip times its own driver and
-wire up to ``clk``. The maximum fall is the latest sink, the falling edge at a lockup latch. It lies 45 ps
-below the clock script's figure at the slow corner and 17 ps below it at the fast corner, because the clock
-script includes the ``sg13g2_buf_4`` that the SDC puts on every input. With the same parasitics, that latch
-arrives at 2.654 ns without the driver and 2.699 ns with it (run clocks_check_9, run record "Clock skew
-measure").
+wire up to ``clk``. The minimum arcs are early arrivals and the maximum arcs late ones, over the register
+clock pins at both edges. The maximum rise and fall are the rising and falling edges at the clock
+script's latest sink (``u_queue.lookup_limit_patch[10]_reg/CLK`` at the slow corner and
+``u_tail_ram.b_rdata[13]_reg/CLK`` at the fast one). The maximum rise lies 57 ps below the clock script's
+figure at the slow corner and 21 ps below it at the fast corner, because the clock script includes the
+``sg13g2_buf_4`` that the SDC puts on every input. With the views' parasitics, that flop's rising edge
+arrives at 2.439 ns without the driver and 2.496 ns with it at the slow corner (run clocks_check_10, four
+OpenROAD sessions on final_10, with and without the driver at both corners, whose script is not kept).
 
 Clock tree
 ----------
@@ -125,7 +138,7 @@ This is the measure that the specification's skew limit of 0.6 ns is held to. Th
 already apply the 5% OCV to launch and capture, so a skew taken between an early and a late derated arrival
 would count that margin twice. Late derates on every sink would only scale the skew by 1.05.
 
-.. list-table:: ``clk`` tree of final_9 (run clocks_final_9b, clock script)
+.. list-table:: ``clk`` tree of final_10 (run clocks_final_10, clock script)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -133,54 +146,58 @@ would count that margin twice. Late derates on every sink would only scale the s
      - slow (ns)
      - fast (ns)
      - limit (ns)
-   * - insertion, latest sink (``scan_lockup_15_395/GATE_N``, fall)
-     - 2.699
-     - 1.273
+   * - insertion, latest sink
+     - 2.496
+     - 1.205
      - 3.0
    * - earliest sink
-     - 2.090
-     - 0.907
+     - 2.089
+     - 0.904
      -
    * - skew over every sink
-     - 0.610
-     - 0.365
+     - 0.407
+     - 0.301
      - 0.6
    * - skew over the register sinks
-     - 0.594
-     - 0.365
+     - 0.398
+     - 0.301
      -
    * - mean over the register sinks
-     - 2.205
-     - 0.982
+     - 2.194
+     - 0.977
      -
    * - SRAM clock pins
-     - 2.090 to 2.230
-     - 0.914 to 1.007
+     - 2.089 to 2.351
+     - 0.915 to 1.097
      -
 
 The clock script counts 7,915 sinks: 7,725 flops, 158 lockup latches and 32 SRAM clock pins. The register
-figures leave the SRAM clock pins out. The earliest sink is ``u_bank1.u_macro/A_BIST_CLK`` at the slow
-corner and ``u_sched.refill_sum[0]_reg/CLK`` at the fast corner.
+figures leave the SRAM clock pins out. The latest sink is the rising edge at
+``u_queue.lookup_limit_patch[10]_reg/CLK`` at the slow corner and at ``u_tail_ram.b_rdata[13]_reg/CLK`` at
+the fast corner, two flops between the tail and head RAMs. The earliest sink is
+``u_link_ram.u_macro/B_BIST_CLK`` at the slow corner and ``u_sched.refill_sum[0]_reg/CLK`` at the fast
+corner.
 
-Release 1.0 is 10 ps over the skew limit: 0.610 ns at the slow corner in run clocks_final_9b. This is an
-open miss. The latest sink is the falling edge at a lockup latch, which arrives 89 ps after the rising edge
-at the same pin, while ``flow/cts.tcl`` balanced the tree on the rising edge at every sink. The fast corner
-passes, and so does the insertion delay at both corners.
+Both limits are met at both corners. At the slow corner the skew of 0.407 ns leaves 0.19 ns to the limit,
+and the insertion delay leaves 0.50 ns.
 
-The figures first reported for release 1.0 (2.741 ns insertion and 0.547 ns skew at the slow corner, run
-final_9) took the late derated arrival, 1.05 times nominal, and the rising edge at every sink. They are
-replaced by the table above.
+Release 1.0 (final_9) was 10 ps over the skew limit, with 0.610 ns at the slow corner in run
+clocks_final_9b (run record "Clock skew measure on final_9"). Its tree was balanced on the rising edge at
+every sink, while the lockup latches open on the falling edge, and tree nets that had been placed across
+the control RAMs were routed round them (run record "Clock tree: lockup latches at their active edge, and
+the strip's tree kept in the strip").
 
 Sign-off's figures
 ------------------
 
-Sign-off (run signoff_h) reads the same parasitics. It takes each register clock pin at its active edge, at
-the midpoint of its early (0.95) and late (1.05) derated arrivals, which is close to nominal, and leaves the
-macro clock pins out. Over the 7,883 register clock pins of ``clk`` that gives a spread of 0.6005 ns at the
-slow corner, its figure ``clock_skew_ns``, to which sign-off holds no bar. The port budgets count from the
-mean of these arrivals over all registers of the clock (see `Port budgets`_).
+Sign-off (run record_101) reads the same parasitics, since its SPEF differs from the clock script's only in
+the date line. It takes each register clock pin at its active edge, at the midpoint of its early (0.95) and
+late (1.05) derated arrivals, which is close to nominal, and leaves the macro clock pins out. Over the 7,883
+register clock pins of ``clk`` that gives a spread of 0.3946 ns at the slow corner, its figure
+``clock_skew_ns``, to which sign-off holds no bar. The port budgets count from the mean of these arrivals
+over all registers of the clock (see `Port budgets`_).
 
-.. list-table:: Register clock arrivals in sign-off (run signoff_h, mode func)
+.. list-table:: Register clock arrivals in sign-off (run record_101, mode func)
    :header-rows: 1
    :widths: 12 16 14 14 14 30
 
@@ -192,25 +209,25 @@ mean of these arrivals over all registers of the clock (see `Port budgets`_).
      - port skew, slow (ns)
    * - ``clk``
      - 7,883
-     - 2.181
-     - 0.966
+     - 2.170
+     - 0.960
      - 723
-     - 0.185 (at most 0.5)
+     - 0.198 (at most 0.5)
    * - ``reg_clk``
      - 83
      - 0.425
      - 0.179
      - 76
-     - 0.017 (at most 1.2)
+     - 0.015 (at most 1.2)
    * - ``tck``
      - 192
-     - 0.916
-     - 0.415
+     - 0.936
+     - 0.427
      - 22
      - 0.109 (at most 1.5)
 
 Port skew is the largest distance of a port register's arrival from the mean over all registers. The 723
-port registers of ``clk`` average 2.166 ns at the slow corner. To balance the chip's tree against the block,
+port registers of ``clk`` average 2.161 ns at the slow corner. To balance the chip's tree against the block,
 the chip should treat ``clk`` as a sink whose own insertion delay is the mean over all registers. For
 timing, the Liberty models apply as they are.
 
@@ -218,7 +235,7 @@ Port budgets
 ============
 
 Each budget is an external delay against the clock edge at the mean arrival over all registers of its clock
-in the routed layout, as sign-off measures it (2.181 ns for ``clk`` at the slow corner, see `Sign-off's
+in the routed layout, as sign-off measures it (2.170 ns for ``clk`` at the slow corner, see `Sign-off's
 figures`_). The SDC gives that edge as a ``-reference_pin`` at the register nearest the mean. An input
 budget is the time after that edge by which the chip delivers the input at our pin. An output budget is
 the time that the chip's path after our pin needs before the next edge. Every minimum delay is 0 ns, so an
@@ -376,7 +393,7 @@ significant bit first, and a new value takes effect on the falling edge of ``tck
 
 Scan mode ends when its register is scanned with 0, in Test-Logic-Reset, or with ``trst_n``. The 16 chains
 run from ``scan_in[i]`` to ``scan_out[i]`` and hold 487 or 488 flops each, so a load takes 488 shift
-cycles, 19.52 us at 40 ns (``flow/check_scan.tcl`` on run final_9). The chains and lockup
+cycles, 19.52 us at 40 ns (``flow/check_scan.tcl`` on run final_10). The chains and lockup
 latches are listed in the test description (Test description, Chains).
 
 BIST starts on a rising edge of run that the core sees after it has seen run at 0 since its last reset. It
@@ -384,16 +401,16 @@ then keeps the memories, with ``s_axis_tready`` low and the egress idle, until t
 their contents are lost. Done
 rises 20,493 ``clk`` edges after the first edge that sees run, as derived in the specification (Memory
 BIST), and the bench measured 20,511 cycles from the first access to done read through the TAP (``+test=mbist``,
-run signoff_b).
+run record_101).
 
 Static IR drop
 ==============
 
-Sign-off's static analysis in run signoff_h feeds each rail at its five taps and draws the power of
-concurrent BIST, 135 mW in mode mbist at the typical corner (its analysis log gives two digits). That is averaged over the 5,120 cycles in
-which all 12 macros are accessed (6,681 to 57,881 ns of ``+test=mbist``). Concurrent BIST is the heavier
-case, and our power script gave 136.81 mW for BIST against 95.80 mW for the sustained traffic workload,
-1.43 times (``make power`` on run final_9).
+Sign-off's static analysis in run record_101 feeds each rail at its five taps and draws the power of
+concurrent BIST, 135 mW in mode mbist at the typical corner (its analysis log gives two digits). That is
+averaged over the 5,120 cycles in which all 12 macros are accessed (6,681 to 57,881 ns of ``+test=mbist``).
+Concurrent BIST is the heavier case, and our power script gave 136.77 mW for BIST against 95.68 mW for the
+sustained traffic workload, 1.43 times (``make power`` on run final_10).
 
 .. list-table::
    :header-rows: 1
@@ -406,17 +423,17 @@ case, and our power script gave 136.81 mW for BIST against 95.80 mW for the sust
      - limit at 1.25 times
      - run
    * - ``VDD``
-     - 8.07 mV, 0.67%
+     - 8.06 mV, 0.67%
      - 10.08 mV, 0.84%
      - 2,700.72, 960.12
      - 24 mV, 2%
-     - signoff_h
+     - record_101
    * - ``VSS``
      - 8.47 mV, 0.71%
      - 10.59 mV, 0.88%
      - 2,776.08, 918.54
      - 24 mV, 2%
-     - signoff_h
+     - record_101
 
 The worst points lie at mid-height near the east edge, furthest from the taps on the north and south edges.
 The specification gives the whole limit of 24 mV to the block and leaves out the chip's drop from its pads
@@ -427,15 +444,18 @@ cells, 13.41 mV (1.12%) is left for the chip's grid up to our taps.
 Open and estimated items
 ========================
 
-Sign-off passed. Run signoff_h, the sign-off run of ``make signoff`` from an empty build folder on final_9,
-ended in ``SIGNOFF PASS gnateater: 30 passed``, with setup +0.317 ns and hold +0.053 ns worst over every
-mode and corner. The release run release_1_0 (``signoff run --release`` on the same database, with the
-locked limits compared) ended in ``SIGNOFF PASS gnateater: 31 passed``. Sign-off does not measure the
-specification's insertion and skew limits, and the clock script that does fails on the skew, so the block
-is not signed off. These items are open:
+Sign-off passed on final_10. Run record_101 (``signoff run --record``) ended in ``SIGNOFF PASS gnateater:
+30 passed; not applicable: frozen, rebuilt, levels, record``, with setup +0.398 ns and hold +0.042 ns worst
+over every mode and corner. Sign-off does not measure the specification's insertion and skew limits, and
+the clock script that does passes both at both corners (run clocks_final_10). Our own scripts also pass on
+final_10: the scan check (16 chains of 487 or 488 flops, 159 lockup latches, longest hop 225.9 um), the
+scan shift through every chain, the four-state check on the synthesized and final netlists, and the power
+comparison above. The release run release_1_0_1 (``signoff run --release`` on final_10) had not ended when
+this note was written, and final_10 has not been rebuilt by ``make signoff`` from an empty build folder.
 
-* The skew of ``clk`` is 0.610 ns at the slow corner against the specification's limit of 0.6 ns (run
-  clocks_final_9b, see `Clock tree`_).
+These items are open:
+
+* Release 1.1's sign-off on its ECO database is in progress, and no figure of release 1.1 is given here.
 * The chip's IR budget from its pads to our taps, and how the 2% is split between chip and block, are not
   given in our specification and are not known to us.
 
@@ -444,10 +464,10 @@ These figures are estimates or were not checked:
 * Power, tap currents and IR drop come from activity of a simulation without cell delays, so glitch power is
   left out. They are at the typical corner. Burn-in runs BIST at 125 C, and no power or IR figure has been
   made at that temperature.
-* Sign-off's DRC and LVS take the three SRAM macros as black boxes, the kit's layouts not checked inside
-  (notes of signoff_h).
+* Sign-off's DRC and LVS take the three SRAM macros as black boxes, the kit's layouts not checked inside,
+  and its DRC did not check density (notes of record_101).
 * The fast-corner figures use the SRAMs' fast Liberty, which is characterized at -55 C, while the cells' is
   at -40 C.
-* ``make views`` in run H read every view back in a fresh session and reported a port's arrival, and
+* ``make views`` on final_10 read every view back in a fresh session and reported a port's arrival, and
   ``flow/check_abstract.tcl`` passed the abstract LEF on its outline, signal pins, supply pins,
   obstructions and the empty TopMetal2.

@@ -52,3 +52,6 @@ cts_9,cts,0.120,0.000,0.045,,,1023432,60454,cts_active_edge.rst
 groute_8,groute,0.013,0.000,0.041,0,,1028928,60686,cts_active_edge.rst
 droute_9,droute,0.019,0.000,0.038,0,,1033484,61523,cts_active_edge.rst
 eco_10,eco,0.178,0.000,0.015,0,,1035710,61782,cts_active_edge.rst
+final_10,final,0.398,0.000,0.042,0,,1035710,61782,release_1_0_1.rst
+record_101,signoff,0.398,0.000,0.042,0,0,1035700,61782,release_1_0_1.rst
+release_1_0_1,signoff,0.398,0.000,0.042,0,0,1035700,61782,release_1_0_1.rst

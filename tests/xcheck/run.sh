@@ -13,5 +13,5 @@ iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$work/xcheck.vvp" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$work/compile.log" 2>&1 \
   || { tail -20 "$work/compile.log"; exit 1; }
-vvp -n "$work/xcheck.vvp" +flush="$flush" | tee "$work/xcheck.log"
+vvp -n "$work/xcheck.vvp" +flush="$flush" +id="${XCHECK_ID:-474E5401}" | tee "$work/xcheck.log"
 grep -q "^XCHECK PASS" "$work/xcheck.log"

@@ -3,7 +3,7 @@
 module xcheck_tb;
 
   localparam logic [31:0] IDCODE = 32'h10A7E001;
-  localparam logic [31:0] ID = 32'h474E5401;
+  logic [31:0] id = 32'h474E5401;        // revision 1; +id= gives another revision's value
 
   logic        clk = 1'b0;
   logic        reg_clk = 1'b0;
@@ -158,6 +158,10 @@ module xcheck_tb;
   end
 
   initial begin
+    void'($value$plusargs("id=%h", id));
+  end
+
+  initial begin
     logic [31:0] readback;
     logic        tdo;
     int          flush;
@@ -190,7 +194,7 @@ module xcheck_tb;
     csr_req = 1'b1;
     for (int cycle = 0; cycle < 200 && csr_ack !== 1'b1; cycle++)
       @(negedge reg_clk);
-    if (csr_ack !== 1'b1 || csr_rdata !== ID) begin
+    if (csr_ack !== 1'b1 || csr_rdata !== id) begin
       $display("ID read: csr_ack %b, csr_rdata %h", csr_ack, csr_rdata);
       failures++;
     end
