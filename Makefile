@@ -337,7 +337,8 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/eco.key | $(ECO_OUT)/cones.tsv
 eco1: $(ECO_OUT)/final.odb
 
 # VIEWS AND SIGN-OFF
-# The released targets run on the ECO's final database as a given one.
+# The released targets run on the ECO's final database as a given one. The ECO keeps the released scan
+# chains, so their list comes from the release, and check-scan traces them again on the ECO's database.
 ECO_MAKE := $(MAKE) GIVEN_DB=1 OUT=$(ECO_OUT)
 
 eco1-gds: $(ECO_OUT)/final.odb
@@ -348,8 +349,9 @@ eco1-views: eco1-gds
 
 eco1-signoff: eco1-views
 	$(ECO_MAKE) clock-report CLOCK_STAGE=final
-	$(ECO_MAKE) check-scan scan-shift xcheck SCAN_STAGE=final
-	$(ECO_MAKE) power POWER_STAGE=final POWER_FOLDER=build/power/eco1
+	cp $(OUT)/reports/scan_chains.txt $(ECO_OUT)/reports/scan_chains.txt
+	XCHECK_ID=474E5402 $(ECO_MAKE) check-scan scan-shift xcheck SCAN_STAGE=final
+	POWER_DESIGN=$(ECO_DESIGN) $(ECO_MAKE) power POWER_STAGE=final POWER_FOLDER=build/power/eco1
 	$(MAKE) eco-saturation-netlist ECO_NETLIST=$(ECO_OUT)/synth.v
 	$(MAKE) eco-saturation-netlist ECO_NETLIST=$(ECO_OUT)/final.v
 	signoff run signoff/gnateater_eco1.toml

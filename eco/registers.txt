@@ -1,5 +1,6 @@
 # Registers whose next state revision 2 changes: the drop counters, which now saturate, and the two low
-# bits of the register port's own read data, where ID changes from 0x474E5401 to 0x474E5402.
+# bits of the register port's own read data, where ID changes from 0x474E5401 to 0x474E5402. The read
+# data take their cones whole: cut at simulated equal nets they failed sign-off's equivalence proof.
 u_csr.u_drop_limit.count[0]_reg
 u_csr.u_drop_limit.count[1]_reg
 u_csr.u_drop_limit.count[2]_reg
@@ -160,5 +161,5 @@ u_csr.u_overlength.count[28]_reg
 u_csr.u_overlength.count[29]_reg
 u_csr.u_overlength.count[30]_reg
 u_csr.u_overlength.count[31]_reg
-u_csr.own_rdata[0]_reg
-u_csr.own_rdata[1]_reg
+u_csr.own_rdata[0]_reg whole
+u_csr.own_rdata[1]_reg whole

@@ -76,8 +76,10 @@ proc find_inst {name} {
 
 # MEETING NETS
 # Where a cone reads a register, macro or port, or a net that simulates equal to a released one, it
-# takes that pin's net in the released database. A net equal to a released one inverted gets an
-# inverter of its own, and each constant a tie cell of its own.
+# takes that pin's net in the released database through a buffer of its own, and a net equal to a
+# released one inverted through an inverter. The released net thus gains one load, and the repair can
+# buffer the new side: read directly, registers' outputs took up to 11 loads and 3.5 ns of slew in
+# record_eco1a, which the repair could not mend on dont_touch nets. Each constant gets a tie cell.
 set new_insts {}
 set net_of {}
 dict for {name leaf} $leaves {
@@ -88,7 +90,15 @@ dict for {name leaf} $leaves {
       if {$inst eq "NULL"} {
         error "eco1: $first is not in the released database"
       }
-      set net [[$inst findITerm $second] getNet]
+      set released_net [[$inst findITerm $second] getNet]
+      if {$released_net eq "NULL"} {
+        error "eco1: no net at the meeting point $name ($leaf)"
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco1_meeting_[llength $new_insts]]
+      lappend new_insts $buffer
+      [$buffer findITerm A] connect $released_net
+      set net [odb::dbNet_create $block eco1_meeting_net_[llength $new_insts]]
+      [$buffer findITerm X] connect $net
     }
     inverted {
       set inst [find_inst $first]
@@ -231,26 +241,34 @@ foreach inst $new_insts {
   }
   dict set neighbours $inst $found
 }
+# A changed register counts eight times among a cell's neighbours, so that the last gates of a cone
+# stay beside the register they drive. Unweighted, a counter's last gate lay at the mean of far meeting
+# points and drove 242 fF of wire to its register (record_eco1a).
+set anchors [lmap name [dict keys $registers] {find_inst $name}]
 set core [$block getCoreArea]
 set position {}
 foreach inst $new_insts {
   dict set position $inst [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
-for {set pass 0} {$pass < 30} {incr pass} {
+for {set pass 0} {$pass < 60} {incr pass} {
   set next {}
   foreach inst $new_insts {
     set x 0.0
     set y 0.0
     set count 0
     foreach other [dict get $neighbours $inst] {
+      set weight 1
       if {[dict exists $position $other]} {
         lassign [dict get $position $other] nx ny
       } else {
         lassign [$other getLocation] nx ny
+        if {[lsearch -exact $anchors $other] >= 0} {
+          set weight 8
+        }
       }
-      set x [expr {$x + $nx}]
-      set y [expr {$y + $ny}]
-      incr count
+      set x [expr {$x + $weight * $nx}]
+      set y [expr {$y + $weight * $ny}]
+      incr count $weight
     }
     dict set next $inst [expr {$count ? [list [expr {$x / $count}] [expr {$y / $count}]] : [dict get $position $inst]}]
   }

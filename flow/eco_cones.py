@@ -139,12 +139,15 @@ def is_output(netlist, name, pin):
 
 
 # SIMULATION
-# Both netlists are simulated on the same random values of their registers, latches, clock gates,
-# macros and ports, which keep their names. The patterns come in blocks with a one in half, then
-# three quarters, 15 in 16 and 255 in 256 of the bits, and the mirrored densities, so that wide ANDs
-# and ORs (a counter at all ones) take both values. scan_en is 0, as in functional mode.
-WORDS = 4096
-DENSITIES = (1, 2, 4, 8)
+# Both netlists are simulated on the same values of their registers, latches, clock gates, macros and
+# ports, which keep their names. Random patterns come in blocks with a one in 2, 4, 8 and up to 1,024
+# of the bits, and the mirrored densities, so that wide ANDs and ORs (a counter at all ones) take both
+# values. A walking zero and a walking one over every signal follow, so that an AND of 31 counter bits
+# is told from one of 32. scan_en is 0, as in functional mode.
+BLOCK = 512
+DENSITIES = (1, 2, 3, 4, 5, 6, 8, 10)
+WALK = 16384
+WORDS = 2 * BLOCK * len(DENSITIES) + 2 * WALK
 
 
 class Simulator:
@@ -183,14 +186,14 @@ class Simulator:
         return self.values[net]
 
 
-def seeds():
+def seeds(seed):
     known = {}
-    generator = random.Random(1)
+    generator = random.Random(seed)
 
     def block(ones):
-        word = generator.getrandbits(WORDS // 8)
+        word = generator.getrandbits(BLOCK)
         for _ in range(ones - 1):
-            word |= generator.getrandbits(WORDS // 8)
+            word |= generator.getrandbits(BLOCK)
         return word
 
     def seed_of(key):
@@ -199,9 +202,12 @@ def seeds():
         if key not in known:
             value = 0
             for ones in DENSITIES:
-                value = (value << WORDS // 8) | block(ones)
+                value = (value << BLOCK) | block(ones)
             for ones in DENSITIES:
-                value = (value << WORDS // 8) | ((1 << WORDS // 8) - 1) ^ block(ones)
+                value = (value << BLOCK) | ((1 << BLOCK) - 1) ^ block(ones)
+            position = (len(known) * 7919 + seed) % WALK
+            value = (value << WALK) | ((1 << WALK) - 1) ^ (1 << position)
+            value = (value << WALK) | (1 << position)
             known[key] = value
         return known[key]
     return seed_of
@@ -270,11 +276,15 @@ arguments = parser.parse_args()
 OUTPUTS, FUNCTIONS = read_liberty(arguments.liberty)
 COMPILED = {text: compile_function(text) for text in set(FUNCTIONS.values())}
 MASK = (1 << WORDS) - 1
-registers = [line.split()[0] for line in open(arguments.registers) if line.strip() and not line.startswith("#")]
+# A register marked "whole" takes its cone whole, with no net of the released design inside it.
+listed = [line.split() for line in open(arguments.registers) if line.strip() and not line.startswith("#")]
+registers = [fields[0] for fields in listed]
+whole = {fields[0] for fields in listed if fields[1:] == ["whole"]}
 new = Netlist(arguments.eco_synth, OUTPUTS)
 released = Netlist(arguments.released, OUTPUTS)
-seed_of = seeds()
+seed_of, check_of = seeds(1), seeds(2)
 new_values, released_values = Simulator(new, seed_of), Simulator(released, seed_of)
+new_check, released_check = Simulator(new, check_of), Simulator(released, check_of)
 
 # Every released net driven by a gate, by its values. The changed registers' own data nets are left
 # out, since they carry the old function.
@@ -323,10 +333,14 @@ def depths(netlist):
 new_depth, released_depth = depths(new), depths(released)
 
 
+refused = set()
+
+
 def match(net):
     value = new_values.value(net)
     for wanted, kind in ((value, "pin"), (MASK ^ value, "inverted")):
-        candidates = [other for other in by_value.get(wanted, []) if released_depth(other) <= new_depth(net)]
+        candidates = [other for other in by_value.get(wanted, [])
+                      if released_depth(other) <= new_depth(net) and (net, other) not in refused]
         if candidates:
             other = min(candidates, key=released_depth)
             name, pin = released.drivers[other]
@@ -334,11 +348,27 @@ def match(net):
     return None
 
 
-gates, leaves = {}, {}
-for register in registers:
-    if register not in new.instances or register not in released.instances:
-        sys.exit(f"eco_cones: register {register} is not in both netlists")
-    cone(new, new.instances[register][1]["D"], gates, leaves, match)
+# A match must hold again on a second, independent set of patterns, or it is refused and the cones
+# are cut again.
+for attempt in range(20):
+    gates, leaves = {}, {}
+    for register in sorted(registers, key=lambda name: name not in whole):
+        if register not in new.instances or register not in released.instances:
+            sys.exit(f"eco_cones: register {register} is not in both netlists")
+        cone(new, new.instances[register][1]["D"], gates, leaves, (lambda net: None) if register in whole else match)
+    wrong = set()
+    for net, leaf in leaves.items():
+        if leaf[0] in ("pin", "inverted") and leaf[1] not in new.instances:
+            other = released.instances[leaf[1]][1][leaf[2]]
+            expected = new_check.value(net) ^ (MASK if leaf[0] == "inverted" else 0)
+            if released_check.value(other) != expected:
+                wrong.add((net, other))
+    print(f"eco_cones: cut {attempt + 1}, {len(wrong)} matches refused on the second patterns")
+    if not wrong:
+        break
+    refused |= wrong
+else:
+    sys.exit("eco_cones: matches still refused after 20 cuts")
 read = {released.instances[name][1][pin] for kind, name, pin in (leaf for leaf in leaves.values() if leaf[0] in ("pin", "inverted"))}
 removed = swept(released, registers, read)
 

@@ -18,26 +18,27 @@ start = "build/gnateater/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the cells that the ECO removes are the released gates that only the changed registers read"
 
-# Bounds derived from the cones on the release database before the run (runs/eco_1_1.rst): 552 cone
-# gates, 84 inverters, at most 70 buffers for fanout and slew and 9 antenna diodes; the 401 predicted
-# cells; and the nets whose pins change (636 new, up to 70 for buffers, 567 released, 401 removed, and
-# the 23 rule nets that every reroute routes again), doubled for the neighbours that the router moves.
+# Bounds derived from the cones on the release database before the run (runs/eco_1_1.rst): 634 cone
+# gates, one buffer or inverter at each of the 356 meeting nets, at most 74 buffers for fanout and slew
+# and 9 antenna diodes; the 403 predicted cells; and the nets whose pins change (634 new, 356 at the
+# meeting cells, up to 74 for buffers, 564 released, 403 removed, and the 23 rule nets that every
+# reroute routes again), doubled for the neighbours that the router moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 715
+max = 1073
 
 [[goal]]
 figure = "cells_removed"
-min = 401
-max = 401
+min = 403
+max = 403
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3394
+max = 4108
 
 # MACROS
 [[macro]]

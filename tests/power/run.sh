@@ -17,9 +17,11 @@ python3 tests/power/cell_models.py "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 
 # GATE-LEVEL BENCH
 # The cells are read as a library, so that the ones that the netlist leaves unused do not become tops.
-read -r -a bench < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-read -r -a include < <(python3 -c 'import json; print(" ".join("-I" + d for d in json.load(open("design.json"))["bench"]["inc"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# POWER_DESIGN names another revision's design description, whose bench expects its ID.
+design=${POWER_DESIGN:-design.json}
+read -r -a bench < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+read -r -a include < <(python3 -c 'import json, sys; print(" ".join("-I" + d for d in json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
   --timescale 1ns/1ps -j 4 "${include[@]}" -Mdir "$work/obj" -o gnateater_gate \
   -v "$work/cells.sv" tb/models/*.sv "$work/netlist.v" "${bench[@]}" tests/power/power_window.sv \

@@ -1,0 +1,222 @@
+Release 1.1: saturating drop counters and ID revision 2, as an ECO
+==================================================================
+
+Revision 2 changes two things that software can see. Each of the five drop counters stops at
+0xFFFFFFFF until a write clears it, and ``ID`` reads 0x474E5402. The RTL change is eco/rtl.patch (the
+counter's increment is taken only below all ones, and the ID constant), and eco/tb.patch and
+eco/model.patch carry the bench and model. ``make eco-src`` applies them to a copy of rtl/, tb/ and
+model/ in ``build/gnateater_eco1/src``, and the released synthesis script synthesizes that copy
+(``make eco-synth``: 41,136 cells against the release's 41,025).
+
+The ECO is placed into the final database of the release that it starts from. That release is 1.0.1
+(final_10), which rebuilt release 1.0 from the clock tree stage on with the clock tree fix of
+runs/cts_active_edge.rst.
+
+Cones
+-----
+
+eco/registers.txt names the 162 registers whose next state the patch changes: the 160 counter bits and
+``u_csr.own_rdata[1:0]``, where ID's constant changes. flow/eco_cones.py takes their fan-in cones from the
+resynthesized netlist and stops a cone where it reaches a register, latch, clock gate, macro or port, or a
+net whose values equal those of a released net. Both netlists are simulated on the same 4,096 random
+patterns of their registers, macros and ports, in blocks of mixed densities (a one in 2, 4, 16 and 256 of
+the bits, and mirrored), so that a counter at all ones occurs. A net that equals a released net inverted
+gets an inverter of its own. The same script predicts the released cells that drive nothing once the
+registers take their new cones. These figures were read before the ECO ran:
+
+.. code-block:: text
+
+   eco_cones: 162 registers, 552 gates in their cones, 362 nets where the cones meet the released design (278 equal to a released net, 84 inverted, 0 ports, 0 constants)
+   eco_cones: 401 released cells drive nothing once those registers are rewired (0 antenna diodes among them)
+
+A released net stands in for a new one only if it is no more gates away from the registers and ports
+than the new one, so that a cone never starts from a late net (runs on final_10 below). The simulated
+matches are not a proof. Sign-off's equivalence check proves the final netlist against the
+resynthesized one register by register, so a wrong match, or a register missing from the list, fails
+there.
+
+Bounds
+------
+
+The ECO configuration (signoff/gnateater_eco1.toml) bounds the ECO's size by figures derived from these
+cones before the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - figure
+     - bound
+     - derivation
+   * - cells_moved
+     - 0
+     - every released cell is held FIRM while the new ones are legalized
+   * - cells_removed
+     - 401
+     - exactly the predicted cells, which signoff/gnateater_eco1.removed.toml lists (``make eco1-except``)
+   * - cells_added
+     - 715
+     - 552 cone gates and 84 inverters, 35 buffers for the 12 new nets with more than 8 loads and as many
+       again for slew, and 9 antenna diodes (3 in the trial on final_9)
+   * - nets_rerouted
+     - 3,394
+     - the nets whose pins change (636 new, 70 for buffers, 567 released nets that gain or lose a pin),
+       the 401 nets of removed cells and the 23 rule nets that each reroute routes again, 1,697 in all,
+       doubled for the neighbours that the detailed router moves
+
+Stage
+-----
+
+flow/eco1.tcl reads the released final database, removes the fill, creates the cone gates and connects
+them, moves each changed register's D pin to its new net, and sweeps the released gates left without a
+reader. The sweep must remove exactly the predicted cells, or the stage stops. The new cells start at
+the mean position of the cells they share nets with (repeated, since cells inside a cone have only new
+neighbours), and are legalized with two sites of padding while every released cell is FIRM. Repair buffers
+only new nets: every released net and cell but the changed registers is dont_touch. The nets whose pins
+changed lose their wires, the incremental global route gives them guides, and the detailed router routes
+them with the 23 rule nets (flow/reroute.tcl). Antenna repair, fill and the netlists follow.
+
+Trials on final_9
+-----------------
+
+The stage was first run on release 1.0's final_9 while release 1.0.1 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - trial
+     - placement of the new cells
+     - detailed route
+   * - full cones, 861 gates, 743 cells removed
+     - mean of released neighbours only; cells inside a cone fell to the core's corner
+     - 9,438, 1,657, 1,491 violations after the first passes, 75 after 45, stopped
+   * - same
+     - sites of removed cells within 40 um, the rest at their repeated means
+     - 2,656 after the first pass, stopped
+   * - same
+     - global placement of the new cells alone
+     - 252 repair buffers for wires across the core, stopped before routing
+   * - same
+     - sites of removed cells, nearest pairs first over the whole core
+     - 497 after 8 passes, stalled on Metal4 beside the supply straps 1.5 mm east, stopped
+   * - same
+     - repeated means, two sites of padding
+     - 390 after 7 passes, stopped; with the global route's layer reserves the passes were identical
+   * - same, and every net with a pin within 15 um of a new cell routed again (2,881 nets)
+     - repeated means, two sites of padding
+     - 1,723 after 2 passes, no better, stopped
+   * - cones cut at simulated equal nets, 482 gates, 321 cells removed
+     - repeated means, two sites of padding
+     - 2,094, 532, 84, 6 ... 0 after eleven passes, one antenna net, 0 after its repair
+
+The violations of the stalled trials were shorts of new nets against the supply via stacks on Metal2,
+packed around the drop counters (200 to 500 um east, 0 to 200 um north). The cut cones leave half the
+gates and under half the removed cells, and the route then converged as the released ECO's did.
+
+Runs on final_10
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it showed
+   * - eco1_a
+     - cones cut at any simulated equal net: 487 gates, 318 cells removed, routed clean, but setup read
+       -3.6 ns at placement. The cone of ``u_csr.u_drop_limit.count[19]`` took the released decode of the
+       counter's clear, 15 gates deep and built to enter the old counter's last gate, as the head of a
+       13-gate chain of the new counter.
+   * - eco1_b
+     - a released net may stand in only if it is at most two gates deeper than the new one: 511 gates, 383
+       cells removed, -0.75 ns at placement at ``u_csr.u_drop_class.count[24]`` (16 released gates of the
+       old carry, then 17 new ones). Stopped before detailed routing.
+   * - eco1_c, eco1_d
+     - setup repair of the new cells: buffering and pin swaps on a cone's released input nets stop the
+       stage (ODB-0373, a dont_touch net), and so does buffering them in repair_design (RSZ-3006).
+   * - eco1_e
+     - stopped by the fill's placement check, because the new cells' padding was still set.
+   * - eco1_f
+     - no deeper than the new net, sizing only: 552 gates, 84 inverters, 401 cells removed, 37 buffers
+       for fanout, 21 new cells sized, setup +0.169 ns at placement. 1,143 nets routed from 2,683
+       violations to 0 in eleven passes, 3 antenna nets took 3 diodes and routed to 0 in three passes.
+       Signed off as record_eco1a, below.
+   * - eco1_g
+     - the read data's cones whole, and a buffer of its own at every meeting net: 634 gates, 282
+       buffers, 74 inverters, 403 cells removed; setup -2.944 ns at placement after sizing, 107 endpoints.
+       Stopped before detailed routing.
+   * - eco1_h
+     - as eco1_g, with each changed register counted eight times among its cone's neighbours when the
+       new cells' starts are averaged: 35 buffers for fanout, no cell sized, setup +0.178 ns at
+       placement, where the worst endpoint is a released path.
+
+.. code-block:: text
+
+   eco1: 552 gates, 362 meeting nets, 162 registers
+   eco1: 401 released cells removed, 401 predicted
+   [INFO RSZ-0038] Inserted 37 buffers in 12 nets.
+   eco1: 1143 nets to route
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO GRT-0015] Inserted 3 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   patches: 41897 nets after eco1, 41581 before
+
+Sign-off of eco1_f (record_eco1a)
+---------------------------------
+
+``signoff run signoff/gnateater_eco1.toml --record`` on eco1_f. It was stopped during its DRC and faults
+checks, once the failures below were known, so it wrote no figures to runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 251 s
+           note: placement: frozen.except allows 401 changes
+   FAIL  electrical   21 of 37 items passed, 567 s
+           fail slew/func/slow_1p08V_125C: 20 pins over; worst eco1_64883/A 3.502 ns (at most 2.507)
+           fail fanout/func/slow_1p08V_125C: 4 pins over; worst _50338_/Y 11 (at most 8), _50349_/Y 9
+   FAIL  slack        81 of 84 items passed, 575 s
+           fail setup/func/slow_1p08V_125C: -4.8534 ns (at least 0), u_csr.u_drop_nobuf.count[6]_reg/Q to u_csr.u_drop_nobuf.count[6]_reg/D
+   FAIL  equiv        5 of 6 items passed, 815 s
+           fail registers: 2 of 7999 registers' next states differ from the synthesised netlist: u_csr.own_rdata[0]_reg, u_csr.own_rdata[1]_reg
+   FAIL  gatesim      20 of 24 items passed, 1091 s
+   FAIL  rtl          5 of 6 items passed, 1113 s
+
+Every other check that ran passed: lock, design, size, structure, placement, antenna, grid, bench,
+parasitics, corners, crossings, routing, coverage, power, clocks, exceptions, constrained, sdc, ir,
+macros, lvs and mutants. The frozen check passed with every kept item (ports, pins, pin order, outline,
+clock tree and placement) and the 401 listed removals.
+
+* **Equivalence.** The counters were proved equal to the resynthesized netlist. The two read data bits
+  were not: a net of their cones matched a released net on both pattern sets, and ABC's proof found a
+  state where they differ. The gate-level bench runs that read a counter fail for that reason (DROP_CLASS
+  reads 62 for 63), and so did the saturation bench on eco1_f's netlist (a preset of 0xFFFFFFFD read as
+  0xFFFFFFFC), while it passed on the resynthesized netlist. So the read data now take their cones
+  whole (eco/registers.txt), with no released net inside them.
+* **Electrical and setup.** The cones read released nets directly, which are dont_touch in the repair.
+  Registers' outputs and decode nets took up to 11 loads, and a new gate at the end of a counter's cone
+  drove 242 fF of wire to its register with 3.1 ns of slew, because its start lay at the mean of far
+  meeting points. So every meeting net now gets a buffer of its own (eco1_g). eco1_g read -2.944 ns at
+  placement after sizing, which shows that the new cells' places, not only the loads, must be fixed:
+  the last gate of a cone belongs beside its register.
+
+Bench and own scripts
+---------------------
+
+* The saturation bench passes on the patched RTL (``make eco-saturation``) and on the resynthesized
+  netlist, and fails on the released RTL, on final_9's netlist and on both planted faults
+  (sign-off's faults check, 4 of 4, run so_eco1_faults).
+* On eco1_f: clock report PASS (0.407 ns slow, unchanged from final_10), scan check PASS, SCAN SHIFT
+  PASS, XCHECK PASS with ID 0x474E5402 (and XCHECK FAIL with revision 1's ID, as it must). The power run
+  failed because it built revision 1's bench (ID 0x474E5401); tests/power/run.sh now takes the
+  revision's design description (POWER_DESIGN), and it was not run again on an ECO database.
+
+Open
+----
+
+* Release 1.1 is not signed off. eco1_g, which addresses both causes above, was still running when this
+  record was written; its new cells' placement is the next fix.
+* Neither release was built by one uninterrupted ``make signoff`` from a clean checkout and an empty
+  build folder.
+* The simulated matches are checked by sign-off's proof only after the ECO. A proof of each match before
+  the stage (a miter of the two cones) would catch a false one earlier.
