@@ -18,16 +18,18 @@ Cones
 eco/registers.txt names the 162 registers whose next state the patch changes: the 160 counter bits and
 ``u_csr.own_rdata[1:0]``, where ID's constant changes. flow/eco_cones.py takes their fan-in cones from the
 resynthesized netlist and stops a cone where it reaches a register, latch, clock gate, macro or port, or a
-net whose values equal those of a released net. Both netlists are simulated on the same 4,096 random
-patterns of their registers, macros and ports, in blocks of mixed densities (a one in 2, 4, 16 and 256 of
-the bits, and mirrored), so that a counter at all ones occurs. A net that equals a released net inverted
-gets an inverter of its own. The same script predicts the released cells that drive nothing once the
+net whose values equal those of a released net. Both netlists are simulated on the same values of their
+registers, macros and ports: 8,192 random patterns in blocks of mixed densities (a one in 2 up to 1,024 of
+the bits, and mirrored), so that a counter at all ones occurs, then a walking zero and a walking one over
+every signal. A match must hold again on a second, independent set of patterns. A net that equals a
+released net inverted gets an inverter of its own. The same script predicts the released cells that drive nothing once the
 registers take their new cones. These figures were read before the ECO ran:
 
 .. code-block:: text
 
-   eco_cones: 162 registers, 552 gates in their cones, 362 nets where the cones meet the released design (278 equal to a released net, 84 inverted, 0 ports, 0 constants)
-   eco_cones: 401 released cells drive nothing once those registers are rewired (0 antenna diodes among them)
+   eco_cones: cut 1, 0 matches refused on the second patterns
+   eco_cones: 162 registers, 634 gates in their cones, 356 nets where the cones meet the released design (282 equal to a released net, 74 inverted, 0 ports, 0 constants)
+   eco_cones: 403 released cells drive nothing once those registers are rewired (0 antenna diodes among them)
 
 A released net stands in for a new one only if it is no more gates away from the registers and ports
 than the new one, so that a cone never starts from a late net (runs on final_10 below). The simulated
@@ -52,17 +54,18 @@ cones before the run:
      - 0
      - every released cell is held FIRM while the new ones are legalized
    * - cells_removed
-     - 401
+     - 403
      - exactly the predicted cells, which signoff/gnateater_eco1.removed.toml lists (``make eco1-except``)
    * - cells_added
-     - 715
-     - 552 cone gates and 84 inverters, 35 buffers for the 12 new nets with more than 8 loads and as many
-       again for slew, and 9 antenna diodes (3 in the trial on final_9)
+     - 1,073
+     - 634 cone gates, a buffer or inverter at each of the 356 meeting nets, 37 buffers for the 13 new
+       nets with more than 8 loads and as many again for slew, and 9 antenna diodes (3 in the trial on
+       final_9)
    * - nets_rerouted
-     - 3,394
-     - the nets whose pins change (636 new, 70 for buffers, 567 released nets that gain or lose a pin),
-       the 401 nets of removed cells and the 23 rule nets that each reroute routes again, 1,697 in all,
-       doubled for the neighbours that the detailed router moves
+     - 4,108
+     - the nets whose pins change (634 new, 356 at the meeting cells, 74 for buffers, 564 released nets
+       that gain or lose a pin), the 403 nets of removed cells and the 23 rule nets that each reroute
+       routes again, 2,054 in all, doubled for the neighbours that the detailed router moves
 
 Stage
 -----
@@ -200,6 +203,45 @@ clock tree and placement) and the 401 listed removals.
   placement after sizing, which shows that the new cells' places, not only the loads, must be fixed:
   the last gate of a cone belongs beside its register.
 
+Sign-off of eco1_h (record_eco1b)
+---------------------------------
+
+``signoff run signoff/gnateater_eco1.toml --record`` on eco1_h. It was stopped once the failures below
+and the equivalence verdict were known, so it wrote no figures to runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 246 s
+   FAIL  electrical   9 of 37 items passed, 612 s
+           fail slew/func/slow_1p08V_125C: 10 pins over; worst eco1_50465/B1 5.816 ns (at most 2.507), eco1_50464/Y 5.808 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst eco1_50474/Y 374.8 fF (at most 300), eco1_50464/Y 305.5 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 2 pins over; worst u_csr.reg_addr[4]_reg/Q 9 (at most 8), u_csr.u_drop_class.count[14]_reg/Q 9 (at most 8)
+   FAIL  slack        81 of 84 items passed, 639 s
+           fail setup/func/slow_1p08V_125C: -5.3856 ns (at least 0), u_csr.reg_addr[8]_reg/Q to u_csr.u_drop_limit.count[27]_reg/D
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 1004 s
+           fail registers: 7 of 7999 registers' next states differ from the synthesised netlist: u_csr.u_drop_queue.count[0]_reg, u_csr.u_drop_queue.count[11]_reg, u_csr.u_drop_queue.count[13]_reg, u_csr.u_drop_queue.count[14]_reg, u_csr.u_drop_queue.count[16]_reg and 2 more
+   PASS  gatesim      24 of 24 items passed, 988 s
+
+The read data now pass, but seven bits of ``DROP_QUEUE`` differ: another net matched on both pattern
+sets and is not equal. The saturation bench fails on eco1_h's netlist at that counter (0x5A5A5A5A read
+back as 0x1A58125A after a preset), while sign-off's own bench passes on it, since no run of that bench
+takes ``DROP_QUEUE`` near the states where the nets differ. Simulated matching is therefore not enough:
+each match needs a proof before it is used, or the cones must be taken whole. Every other check that ran
+passed (lock, design, size, structure, antenna, placement, frozen, grid, bench, parasitics, corners, power,
+crossings, coverage, macros, routing, constrained, exceptions, clocks, sdc); the run was stopped before
+ir, lvs, drc, rtl, mutants, faults, goals and record.
+
+The worst path starts at the register port's address register, passes its meeting buffer, and then a new
+inverter of the address decode (``eco1_50430``, an ``sg13g2_inv_1``) that drives 250 fF of routed wire with
+1.57 ns of slew to loads in several counters. The repair of the stage judges nets by their placement
+estimate and left this one alone. The released ECO (flow/eco.tcl) mends the same kind of net with
+rounds on extracted wires, and that is the fix still to make here: a second round of eco1 that extracts,
+resizes or buffers the drivers of new nets over a limit, and routes them again. The two released
+registers over the fanout limit (9 of 8) each drive one meeting buffer on top of their released loads.
+
 Bench and own scripts
 ---------------------
 
@@ -214,8 +256,12 @@ Bench and own scripts
 Open
 ----
 
-* Release 1.1 is not signed off. eco1_g, which addresses both causes above, was still running when this
-  record was written; its new cells' placement is the next fix.
+* Release 1.1 is not signed off. Two causes remain in eco1_h: a false match in the cone of
+  ``DROP_QUEUE`` (a proof of each match, or whole cones, is the fix) and new nets that the repair judged
+  by placement and that route long (a repair round on extracted wires, as in flow/eco.tcl, is the fix).
+* On eco1_h the clock report (0.407 ns, slow), the scan check, SCAN SHIFT and XCHECK (with ID
+  0x474E5402) pass; the saturation bench fails at ``DROP_QUEUE``; the power run and the views were
+  stopped before they ended.
 * Neither release was built by one uninterrupted ``make signoff`` from a clean checkout and an empty
   build folder.
 * The simulated matches are checked by sign-off's proof only after the ECO. A proof of each match before

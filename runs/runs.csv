@@ -55,3 +55,7 @@ eco_10,eco,0.178,0.000,0.015,0,,1035710,61782,cts_active_edge.rst
 final_10,final,0.398,0.000,0.042,0,,1035710,61782,release_1_0_1.rst
 record_101,signoff,0.398,0.000,0.042,0,0,1035700,61782,release_1_0_1.rst
 release_1_0_1,signoff,0.398,0.000,0.042,0,0,1035700,61782,release_1_0_1.rst
+eco1_f,eco,,,,0,0,,,eco_1_1.rst
+record_eco1a,signoff,-4.853,-118.000,,0,,,,eco_1_1.rst
+eco1_h,eco,0.178,,,0,0,,,eco_1_1.rst
+record_eco1b,signoff,-5.386,-448.400,,0,,,,eco_1_1.rst

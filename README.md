@@ -13,7 +13,8 @@ ECO on its final database (doc/interface.rst gives both revisions).
 
 ![Final placement](runs/final.png)
 
-The picture shows the final database of release 1.0 (`final_9`): the bank block in the north in facing pairs
+The picture shows the final database of release 1.0 (`final_9`), whose macros, pins and trunk releases
+1.0.1 and 1.1 keep: the bank block in the north in facing pairs
 on two west-to-east channels, the control RAMs in the south with the head and tail RAMs stacked, an orange
 bar on each macro's pin edge, the placed cells in green without fill, and the clock trunk and its taps in
 red (`make picture-final`).
@@ -22,30 +23,31 @@ red (`make picture-final`).
 
 Release 1.0.1 is release 1.0 rebuilt from the clock tree stage on, after release 1.0 was found 10 ps over
 the skew limit. Release 1.1 is built from 1.0.1 by the ECO. Each figure names its run: the final
-databases are final_10 (release 1.0.1) and eco1_final (release 1.1), and the sign-off runs record_101
-and record_eco1 (`signoff run --record`); release_1_0_1 and release_1_1 are the `--release` runs.
+databases are final_10 (release 1.0.1) and eco1_h (release 1.1), the sign-off runs record_101 and
+record_eco1b (`signoff run --record`, the second stopped once it had failed), and release_1_0_1 the
+`--release` run of 1.0.1.
 
-| target | limit | release 1.0.1 (commit fe3e9fd) | release 1.1 (commit HEAD) |
+| target | limit | release 1.0.1 (commit fe3e9fd) | release 1.1 (commit of this record) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); release_1_0_1: PASS, 31 passed | not signed off: record_eco1a failed equiv, electrical and slack; eco1_h is being signed off |
-| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (record_101) | open |
-| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (record_101) | open |
-| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (record_101) | open |
+| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); release_1_0_1: PASS, 31 passed | not signed off: record_eco1b failed equiv, electrical and slack |
+| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (record_101) | -5.386 ns (record_eco1b), new decode nets routed long |
+| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (record_101) | passed (record_eco1b) |
+| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (record_101) | 9 of 37 items passed (record_eco1b) |
 | core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | 2.497 ns slow (clock tree frozen) |
 | core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | 0.407 ns slow |
-| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | open |
-| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | open |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | open |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | open |
-| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | open |
-| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | open |
-| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | open |
-| equivalence and RTL comparison | pass | passed (record_101) | open |
-| ECO size: cells moved, added, removed; nets rerouted | 0; at most 715; 401; at most 3,394 | | open |
-| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | open |
-| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | open |
+| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | passed in record_eco1a (eco1_f); not reached in record_eco1b |
+| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | not run to its end |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | check-scan PASS, chains unchanged (eco1_h) |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | SCAN SHIFT PASS, XCHECK PASS (eco1_h) |
+| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | gatesim 24 of 24 (record_eco1b) |
+| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | PASS on the RTL and the resynthesized netlist; FAIL on eco1_h at DROP_QUEUE |
+| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | routing and antennas passed (record_eco1b); DRC and LVS not reached |
+| equivalence and RTL comparison | pass | passed (record_101) | FAIL: 7 bits of DROP_QUEUE (record_eco1b) |
+| ECO size: cells moved, added, removed; nets rerouted | 0; at most 1,073; 403; at most 4,108 | | frozen PASS: 0 moved, 403 removed as predicted (record_eco1b) |
+| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | bench 17 of 17 on the patched RTL (record_eco1b) |
+| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | coverage passed (record_eco1b); mutants passed (record_eco1a); faults 4 of 4 (so_eco1_faults) |
 | outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core | same outline (frozen) |
-| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill (eco_10) | open |
+| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill (eco_10) | 41,136 after synthesis of revision 2 |
 
 ## Status
 
@@ -55,13 +57,23 @@ and record_eco1 (`signoff run --record`); release_1_0_1 and release_1_1 are the 
   with the fixed flow/cts.tcl (runs/cts_active_edge.rst).
 - Release 1.0 (final_9) was signed off by sign-off's bars but is 10 ps over the specification's skew limit
   by the measure that the clock script now takes (runs/clock_skew_measure.rst). It is replaced by 1.0.1.
-- Release 1.1: not signed off. The ECO stage (flow/eco1.tcl) runs on final_10 and keeps every released cell in place.
-  Its first sign-off, record_eco1a, passed frozen, lock, design, bench, LVS, IR, routing and 16 more checks,
-  and failed equivalence on two read data bits, electrical and setup (runs/eco_1_1.rst). The fixes are in
-  eco1_h, whose sign-off had not ended when this was written.
+- Release 1.1: not signed off. The ECO stage (flow/eco1.tcl) runs on final_10, keeps every released cell
+  in place, and passes sign-off's frozen check (ports, pins, pin order, outline, clock tree, placement,
+  403 listed removals). Its last sign-off, record_eco1b on eco1_h, failed equivalence on seven bits of
+  `DROP_QUEUE`, where a net of the cone matched a released net in simulation but is not equal, and failed
+  electrical and setup (-5.386 ns) on new decode nets that the stage's repair judged by placement and
+  that route long. Both causes and their fixes are in runs/eco_1_1.rst. `signoff run --release` was not
+  made for release 1.1.
+- Findings of the release 1.0 review that are settled here: the skew measure (runs/clock_skew_measure.rst),
+  the two clock figures and the Liberty latency (doc/integration.rst, section Clock), and the cell limit
+  (Size, below).
 - Open: neither release has yet been built by one uninterrupted `make signoff` from a clean checkout and an
   empty build folder. Release 1.0.1's stages were rebuilt in a folder of their own and taken into the
   build folder, and the ECO and both sign-off runs ran from the same checkout in this build folder.
+  `make signoff` stops at the ECO's saturation run on its netlist until the ECO is fixed. The ECO's misses
+  stand in signoff/pending. The revision 2 steps that tests/run.sh adds (sources, saturation bench on the
+  RTL and on the released RTL, and sign-off's lock, design, bench, mutants and coverage on the patched
+  copy) were run one by one and pass; a whole `.ci/run` was not made after they were added.
 
 ## Size
 
@@ -94,7 +106,7 @@ with their damaged-input tests (tests/run.sh). `.ci/run` installs what the tests
 | `make eco-src`, `make eco-synth` | revision 2's sources (rtl/, tb/ and model/ with the patches in eco/) and their synthesis by the released script, in `build/gnateater_eco1/` |
 | `make eco1` | the revision 2 ECO on release 1.0's final database (flow/eco_cones.py, flow/eco1.tcl) |
 | `make eco1-signoff` | the views, own scripts and saturation bench on the ECO's database, and `signoff run signoff/gnateater_eco1.toml` |
-| `make eco-saturation`, `make eco-saturation-netlist` | the saturation bench on revision 2's RTL or on a netlist (`open=`) |
+| `make eco-saturation`, `make eco-saturation-netlist` | the saturation bench on revision 2's RTL or on a netlist (`ECO_NETLIST=`) |
 | `make eco1-except` | writes the ECO's removed cells to signoff/gnateater_eco1.removed.toml |
 | `make check`, `make check-scan` | the floorplan and scan targets held against the placed database (`SCAN_STAGE=final` for the final one) |
 | `make scan-shift`, `make xcheck` | scan flush through every chain, four-state simulation after reset |
