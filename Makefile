@@ -93,7 +93,11 @@ floorplan macros pins pdn scan place cts groute droute eco reconnect final: %: $
 endif
 
 # The final stage writes final.def beside final.odb; KLayout streams it with the kit's cell layouts.
-gds: $(OUT)/final.odb
+# The GDS is a file target, so that the views, which need it, do not stream it again while a sign-off
+# run reads it.
+gds: $(OUT)/final.gds
+
+$(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(OUT)/final.def -rd gds=$(OUT)/final.gds > $(OUT)/logs/gds.log 2>&1
 
 # HAND-OFF VIEWS
@@ -134,14 +138,26 @@ correlate:
 	  CORRELATE_OUT=flow/layer_rc.tcl CORRELATE_RUN=$(CORRELATE_NAME) openroad -python -exit flow/correlate.py
 
 # SIGN-OFF
-# The whole rebuild from a clean checkout, the command and the project's own scripts, for release 1.0
-# and then for the ECO of release 1.1. The clock figures are read on the final database.
-signoff: views
+# The whole rebuild from a clean checkout, the command and the project's own scripts, for the released
+# design and for the ECO of release 1.1. Once the released final database stands, its checks and the
+# ECO's stage and checks run side by side, two jobs at a time, each sign-off run with its own folder.
+# Every stage keeps its own thread count, so the databases are the same as in a serial run. The clock
+# figures are read on the final database.
+# Each configuration's sign-off run starts once its GDS stands, beside the views and own scripts.
+.PHONY: signoff-release release-checks release-own
+signoff:
+	$(MAKE) -j2 signoff-release eco1-signoff
+
+signoff-release: gds
+	$(MAKE) -j2 release-checks release-own
+
+release-checks: gds
+	signoff run signoff/gnateater.toml
+
+release-own: views
 	$(MAKE) clock-report CLOCK_STAGE=final
 	$(MAKE) check-scan scan-shift xcheck SCAN_STAGE=final
 	$(MAKE) power POWER_STAGE=final
-	signoff run signoff/gnateater.toml
-	$(MAKE) eco1-signoff
 
 # MODE TIMING
 # Setup and hold of each mode at each corner, one session each, as sign-off reads them.
@@ -201,9 +217,9 @@ scan-shift-bad: $(OUT)/place.odb
 
 xcheck: $(OUT)/synth.v $(OUT)/$(SCAN_STAGE).odb
 	tests/xcheck/run.sh $(OUT)/synth.v $(OUT)/xcheck_synth
-	NETLIST_DB=$(OUT)/$(SCAN_STAGE).odb NETLIST=$(OUT)/$(SCAN_STAGE).v $(OPENROAD) tests/netlist.tcl \
+	NETLIST_DB=$(OUT)/$(SCAN_STAGE).odb NETLIST=$(OUT)/netlist_$(SCAN_STAGE).v $(OPENROAD) tests/netlist.tcl \
 	  > $(OUT)/logs/netlist_$(SCAN_STAGE).log 2>&1
-	tests/xcheck/run.sh $(OUT)/$(SCAN_STAGE).v $(OUT)/xcheck_$(SCAN_STAGE)
+	tests/xcheck/run.sh $(OUT)/netlist_$(SCAN_STAGE).v $(OUT)/xcheck_$(SCAN_STAGE)
 
 xcheck-bad: $(OUT)/synth.v
 	tests/xcheck/bad.sh $(OUT)/synth.v $(OUT)/xcheck_bad
@@ -236,9 +252,9 @@ picture-final: $(OUT)/final.odb
 # sign-off IR run. The database is only read, so the target never rebuilds it.
 .PHONY: pin-map
 PIN_MAP_DB ?= $(OUT)/final.odb
-PIN_MAP_RUN ?= final_5
-PIN_MAP_IR ?= build/signoff/run_b/ir
-PIN_MAP_IR_RUN ?= signoff_b
+PIN_MAP_RUN ?= final_10
+PIN_MAP_IR ?= build/signoff/gnateater/ir
+PIN_MAP_IR_RUN ?= record_101
 pin-map: | $(OUT)/logs
 	PIN_MAP_DB=$(PIN_MAP_DB) PIN_MAP_RUN=$(PIN_MAP_RUN) PIN_MAP_IR=$(PIN_MAP_IR) PIN_MAP_IR_RUN=$(PIN_MAP_IR_RUN) \
 	  PIN_MAP_OUT=doc/pin_map.rst openroad -threads 2 -exit -no_init flow/pin_map.tcl > $(OUT)/logs/pin_map.log 2>&1 \
@@ -285,7 +301,7 @@ eco-src: $(ECO_SRC)/applied
 # design and runs apart from sign-off's bench, on the patched RTL and on a netlist.
 ECO_NETLIST ?= $(ECO_OUT)/final.v
 
-.PHONY: eco-saturation eco-saturation-netlist eco-saturation-bad
+.PHONY: eco-saturation eco-saturation-netlist eco-saturation-bad eco1-bounds
 
 eco-saturation: $(ECO_SRC)/applied
 	tests/saturation/run.sh rtl $(ECO_OUT)/saturation_rtl $(ECO_SRC)
@@ -314,18 +330,23 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 
 $(ECO_OUT)/cones.tsv: $(ECO_OUT)/synth.v $(OUT)/final.odb eco/registers.txt flow/eco_cones.py
 	python3 flow/eco_cones.py --eco-synth $(ECO_OUT)/synth.v --released $(OUT)/final.v --registers eco/registers.txt \
-	  --liberty $(ECO_LIBERTY) --out $@ | tee $(ECO_OUT)/reports/cones.txt
+	  --liberty $(ECO_LIBERTY) --folder $(ECO_OUT)/reports --out $@ | tee $(ECO_OUT)/reports/cones.txt
 
 # The cells that the ECO removes, as the sign-off configuration lists them.
 eco1-except: $(ECO_OUT)/synth.v $(OUT)/final.odb
 	python3 flow/eco_cones.py --eco-synth $(ECO_OUT)/synth.v --released $(OUT)/final.v --registers eco/registers.txt \
-	  --liberty $(ECO_LIBERTY) --out $(ECO_OUT)/cones_except.tsv --frozen-except signoff/gnateater_eco1.removed.toml
+	  --liberty $(ECO_LIBERTY) --folder $(ECO_OUT)/reports --out $(ECO_OUT)/cones_except.tsv --frozen-except signoff/gnateater_eco1.removed.toml
+
+# The ECO's size bounds, derived from the cones and the released netlist before the stage runs; the
+# sign-off configuration's goals are these figures.
+eco1-bounds: $(ECO_OUT)/cones.tsv
+	python3 flow/eco_bounds.py --cones $(ECO_OUT)/cones.tsv --released $(OUT)/final.v | tee $(ECO_OUT)/reports/bounds.txt
 
 # ECO STAGE
 # The cones go into a copy of the released final database, which the stage writes as the ECO's final
 # database with its DEF and netlists.
 ECO_KEY := $(ECO_OUT)/synth.key $(OUT)/final.key $(COMMON) $(CONSTRAINTS) eco/registers.txt flow/eco_cones.py \
-  flow/eco1.tcl flow/extraction.tcl flow/reroute.tcl
+  flow/eco1.tcl flow/extraction.tcl flow/extract.tcl flow/reroute.tcl
 
 $(ECO_OUT)/eco.key: FORCE $(ECO_OUT)/synth.key $(OUT)/final.key | $(ECO_OUT)/reports $(ECO_OUT)/logs
 	@flow/key $@ $(ECO_KEY)
@@ -347,12 +368,18 @@ eco1-gds: $(ECO_OUT)/final.odb
 eco1-views: eco1-gds
 	$(ECO_MAKE) views
 
-eco1-signoff: eco1-views
+.PHONY: eco1-checks eco1-own
+eco1-signoff: eco1-gds
+	$(MAKE) -j2 eco1-checks eco1-own
+
+eco1-checks: eco1-gds
+	signoff run signoff/gnateater_eco1.toml
+
+eco1-own: eco1-views
 	$(ECO_MAKE) clock-report CLOCK_STAGE=final
 	cp $(OUT)/reports/scan_chains.txt $(ECO_OUT)/reports/scan_chains.txt
 	XCHECK_ID=474E5402 $(ECO_MAKE) check-scan scan-shift xcheck SCAN_STAGE=final
 	POWER_DESIGN=$(ECO_DESIGN) $(ECO_MAKE) power POWER_STAGE=final POWER_FOLDER=build/power/eco1
 	$(MAKE) eco-saturation-netlist ECO_NETLIST=$(ECO_OUT)/synth.v
 	$(MAKE) eco-saturation-netlist ECO_NETLIST=$(ECO_OUT)/final.v
-	signoff run signoff/gnateater_eco1.toml
 endif

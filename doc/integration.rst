@@ -21,9 +21,8 @@ run record "Release 1.1: saturating drop counters and ID revision 2, as an ECO".
 
 The pin and tap tables are generated, and ``make pin-map`` rewrites them from a final database and the tap
 currents of a sign-off run. The make variables ``PIN_MAP_DB``, ``PIN_MAP_RUN``, ``PIN_MAP_IR`` and
-``PIN_MAP_IR_RUN`` name the inputs and their runs. The tables below were written from final_9 and the tap
-currents of signoff_h. The pins and taps of final_10 are the same, because the PINS section of its DEF is
-identical to that of final_9.
+``PIN_MAP_IR_RUN`` name the inputs and their runs. The tables below were written from final_10 and the
+tap currents of record_101. The PINS section of final_10's DEF is identical to that of final_9.
 
 Pins
 ====

@@ -1451,8 +1451,10 @@ Each value below is derived in this specification, except where a run is named.
    * - clock tree
      - at most 3.0 ns insertion, 0.6 ns skew
      - limits, with our aims at 2.5 ns and 0.4 ns. The first tree gave 3.162 ns and 0.606 ns at the slow
-       corner (run cts_1, placement estimate); the release database gave 2.741 ns and 0.547 ns on extracted
-       wires (run final_9)
+       corner (run cts_1, placement estimate). Release 1.0's database read 2.741 ns and 0.547 ns on
+       extracted wires by the clock script of that time (run final_9), which took every sink's rising
+       edge; measured at each sink's active edge its skew was 0.610 ns (run clocks_final_9b). Release
+       1.0.1 reads 2.496 ns and 0.407 ns at the slow corner (run clocks_final_10)
 
 Floorplan
 =========

@@ -75,41 +75,60 @@ proc find_inst {name} {
 }
 
 # MEETING NETS
-# Where a cone reads a register, macro or port, or a net that simulates equal to a released one, it
-# takes that pin's net in the released database through a buffer of its own, and a net equal to a
-# released one inverted through an inverter. The released net thus gains one load, and the repair can
-# buffer the new side: read directly, registers' outputs took up to 11 loads and 3.5 ns of slew in
-# record_eco1a, which the repair could not mend on dont_touch nets. Each constant gets a tie cell.
+# Where a cone reads a register, macro or port, or a net proved equal to a released one, it takes that
+# pin's net in the released database through one buffer for each released net, and a net proved equal
+# to a released one inverted through one inverter: behind that buffer where the net is also read as it
+# is, and on the released net itself where it is read only inverted. The released net thus gains one
+# load, and the repair can buffer the new side: read directly, registers' outputs took up to 11 loads
+# and 3.5 ns of slew in record_eco1a, which the repair could not mend on dont_touch nets, and a net that
+# took a buffer and an inverter of its own went over the fanout limit in record_eco1b. Each constant
+# gets a tie cell.
 set new_insts {}
 set net_of {}
-dict for {name leaf} $leaves {
+set buffered {}
+set inverted_of {}
+proc released_net {inst pin name leaf} {
+  if {$inst eq "NULL"} {
+    error "eco1: the cell of the meeting point $name ($leaf) is not in the released database"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco1: no net at the meeting point $name ($leaf)"
+  }
+  return $net
+}
+proc meeting_cell {kind released_net} {
+  global block db new_insts buffered inverted_of
+  set store [dict get {buffer buffered inverter inverted_of} $kind]
+  if {![dict exists [set $store] $released_net]} {
+    if {$kind eq "buffer"} {
+      set cell [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco1_meeting_[llength $new_insts]]
+      set input $released_net
+      set output X
+    } else {
+      set cell [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] eco1_inverter_[llength $new_insts]]
+      set input [expr {[dict exists $buffered $released_net] ? [dict get $buffered $released_net] : $released_net}]
+      set output Y
+    }
+    lappend new_insts $cell
+    [$cell findITerm A] connect $input
+    set net [odb::dbNet_create $block eco1_${kind}_net_[llength $new_insts]]
+    [$cell findITerm $output] connect $net
+    dict set $store $released_net $net
+  }
+  return [dict get [set $store] $released_net]
+}
+# Plain meeting points first, so that an inverted one on the same net finds its buffer.
+set ordered [concat [dict filter $leaves script {name leaf} {expr {[lindex $leaf 0] ne "inverted"}}] \
+  [dict filter $leaves script {name leaf} {expr {[lindex $leaf 0] eq "inverted"}}]]
+dict for {name leaf} $ordered {
   lassign $leaf kind first second
   switch -- $kind {
     pin {
-      set inst [find_inst $first]
-      if {$inst eq "NULL"} {
-        error "eco1: $first is not in the released database"
-      }
-      set released_net [[$inst findITerm $second] getNet]
-      if {$released_net eq "NULL"} {
-        error "eco1: no net at the meeting point $name ($leaf)"
-      }
-      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco1_meeting_[llength $new_insts]]
-      lappend new_insts $buffer
-      [$buffer findITerm A] connect $released_net
-      set net [odb::dbNet_create $block eco1_meeting_net_[llength $new_insts]]
-      [$buffer findITerm X] connect $net
+      set net [meeting_cell buffer [released_net [find_inst $first] $second $name $leaf]]
     }
     inverted {
-      set inst [find_inst $first]
-      if {$inst eq "NULL"} {
-        error "eco1: $first is not in the released database"
-      }
-      set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] eco1_inverter_[llength $new_insts]]
-      lappend new_insts $inverter
-      [$inverter findITerm A] connect [[$inst findITerm $second] getNet]
-      set net [odb::dbNet_create $block eco1_inverted_net_[llength $new_insts]]
-      [$inverter findITerm Y] connect $net
+      set net [meeting_cell inverter [released_net [find_inst $first] $second $name $leaf]]
     }
     port {
       set port [$block findBTerm $name]
@@ -216,6 +235,34 @@ if {[llength $unexpected] || [llength $missing]} {
   error "eco1: the sweep differs from the prediction: removed [lrange $unexpected 0 9], kept [lrange $missing 0 9]"
 }
 
+# FANOUT
+# A released net keeps at most the library's fanout of 8 loads. Where its meeting buffer makes it nine
+# (a register that no buffered copy of stands in for, listed by the cones), the buffer takes over the
+# scan data input that the register feeds, whose shift path then passes the buffer too.
+set moved_loads 0
+dict for {released_net net} $inverted_of {
+  if {![dict exists $buffered $released_net]
+      && [llength [lmap iterm [$released_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 8} {
+    error "eco1: [$released_net getName] is read only inverted and has more than 8 loads"
+  }
+}
+dict for {released_net net} $buffered {
+  set loads [lmap iterm [$released_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set scan_inputs [lmap iterm $loads {expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}}]
+  if {![llength $scan_inputs]} {
+    error "eco1: [$released_net getName] has [llength $loads] loads and no scan data input to move"
+  }
+  set iterm [lindex $scan_inputs 0]
+  $iterm disconnect
+  $iterm connect $net
+  puts "eco1: [[$iterm getInst] getName]/SCD moves from [$released_net getName] to its meeting buffer"
+  incr moved_loads
+}
+puts "eco1: $moved_loads scan inputs moved behind meeting buffers"
+
 # PLACEMENT
 # A new cell starts near the cells that it shares nets with. Cells inside a cone have only new
 # neighbours, so the starts are found by repeated averaging with the released cells fixed. Those starts
@@ -302,43 +349,82 @@ proc hold_released {hold} {
       $inst setDoNotTouch $hold
     }
   }
+  global released_pins
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![string match eco1_* [$net getName]]} {
+    if {![$net isSpecial] && [dict exists $released_pins [$net getName]]} {
       $net setDoNotTouch $hold
     }
   }
 }
 set_dont_use {sg13g2_sdf* sg13g2_dfrbp*}
+
+# The new cells are legalized first and repaired where they then stand. In eco1_h the repair ran on the
+# averaged starts, where a cone's cells lay on top of each other, and legalization then carried some up
+# to 207 um away: a decode inverter that the repair had judged short drove 250 fF at sign-off and set
+# the worst path (-5.386 ns, record_eco1b). Each round repairs and legalizes again, so that the buffers
+# that a round adds are placed before the next one judges the nets.
+proc legalize {} {
+  global new_insts
+  set names [lmap inst $new_insts {$inst getName}]
+  set_placement_padding -instances $names -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances $names -left 0 -right 0
+}
+
 # The resynthesized cones were mapped for an 8 ns target without wires, and the counters' carry ran
 # 0.75 ns past the period at placement in the first run on final_10, so setup is repaired on the new
 # cells as it is on the released ones in placement. Only sizing is allowed: buffering, cloning and pin
 # swaps reconnect released nets, which are dont_touch (ODB-0373).
-hold_released 1
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.2 -skip_last_gasp -max_passes 200 -sequence "sizeup"
-repair_timing -hold -hold_margin 0.05
-hold_released 0
-
-set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left 2 -right 2
-detailed_placement
-set_placement_padding -instances [lmap inst $new_insts {$inst getName}] -left 0 -right 0
+# The new nets route through a design that is already routed, and around the drop counters they take
+# long detours: in eco1_j the extracted wire capacitance of the new nets was 1.24 times the placement
+# estimate on the median and 3.1 times at the 90th percentile, and a counter's carry chain of new
+# nand2_1 and nor2_1 gates, each driving 60 to 94 fF where 20 fF was estimated, missed setup by 3.2 ns
+# with slews of 0.5 to 1.15 ns at each stage. Judging every wire at three times the estimate (eco1_k)
+# put 14,710 released endpoints below zero, so the repair could not tell the new paths from them. So
+# the repair holds the new nets to a slew of 0.5 ns, a fifth of the library's limit, on the global
+# route's guides and on the extracted wires: a driver whose routed wire is long is sized up or buffered
+# even where the period would allow it. The limit is set in this session only; the views and sign-off
+# read the constraints of constraints/. At placement the library's limit stands: in eco1_l and eco1_m
+# the tighter limit there added 75 buffers on estimates that the guides then overruled.
+proc repair_slew {limit} {
+  set_max_transition $limit [current_design]
+}
+set eco_slew 0.5
+set library_slew 2.5074
+legalize
+for {set round 1} {$round <= 1} {incr round} {
+  hold_released 1
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.2 -skip_last_gasp -max_passes 200 -sequence "sizeup"
+  repair_timing -hold -hold_margin 0.05
+  hold_released 0
+  legalize
+  estimate_parasitics -placement
+  puts "eco1: placement round $round"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $released_places $name] && [dict get $released_places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
-    puts "eco1: $name moved"
-    incr moved
+proc check_moved {} {
+  global block released_places
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released_places $name] && [dict get $released_places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      puts "eco1: $name moved"
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "eco1: $moved released cells moved"
   }
 }
-if {$moved} {
-  error "eco1: $moved released cells moved"
-}
+check_moved
 
 # ROUTING
 # The diodes' own incremental route marks guides in gcells that the ECO left over by a track as
@@ -379,6 +465,42 @@ dict for {name pins} [net_pins] {
 puts "eco1: $changed nets to route"
 global_route -end_incremental -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $reports/eco1_congestion.rpt
+
+# GLOBAL ROUTE REPAIR
+# The placement estimate cannot see the detours that the new nets take round the released wires: the
+# repair of eco1_l held every new net under 0.5 ns of slew by that estimate, and extracted, the same
+# nets read up to 100 fF and setup missed by 2.7 ns. So the new nets are repaired again on the global
+# route's guides, which take the detours (estimate_parasitics -global_routing), as the released flow
+# repairs at global route, and the repaired cells are legalized and their nets routed again, twice.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  puts "eco1: global route round $round"
+  report_worst_slack -max
+  report_worst_slack -min
+  foreach inst $locked {
+    $inst setPlacementStatus FIRM
+  }
+  hold_released 1
+  repair_slew $eco_slew
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_slew $library_slew
+  repair_timing -setup -setup_margin 0.5 -skip_last_gasp -max_passes 200 -sequence "sizeup"
+  repair_timing -hold -hold_margin 0.05
+  hold_released 0
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports/eco1_congestion_gr$round.rpt
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  check_moved
+}
+estimate_parasitics -global_routing
+puts "eco1: after the global route repair"
+report_worst_slack -max
+report_worst_slack -min
 puts "eco1: congested guides cleared on [clear_congested_guides] nets"
 write_db $out/eco1_groute.odb
 puts "reroute: wires of [release_rule_nets] nets with a non-default rule destroyed"
@@ -390,6 +512,158 @@ for {set pass 0} {$pass < 3 && [check_antennas -report_file $reports/eco1_antenn
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   puts "eco1: congested guides cleared on [clear_congested_guides] nets"
   reroute $reports/eco1_drc.rpt
+}
+
+# EXTRACTED ROUNDS
+# The repair above judged the new nets by their placement estimate. As in the released ECO stage, the
+# routed wires are now extracted with the kit's nominal rules (capacitance scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, as in the clock report), and while a pin is over its slew or
+# capacitance limit or setup misses, a round repairs the new cells on those figures and routes their
+# nets again, at most twice.
+proc read_extracted {round} {
+  global reports
+  extract_apart $reports/eco1_nominal_$round.spef
+  set text [read [set file [open $reports/eco1_nominal_$round.spef]]]
+  close $file
+  foreach corner {slow fast} {
+    set file [open $reports/eco1_${corner}_$round.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get {slow 1.12 fast 0.88} $corner] PF"]
+    close $file
+    read_spef -corner $corner $reports/eco1_${corner}_$round.spef
+  }
+}
+
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      dict set pins $name 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# A buffer or inverter goes to four times its drive or the largest there is, any other cell to its
+# next drive, as in the released ECO stage. Only new cells are resized.
+proc stronger_cell {name} {
+  if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells */${base}_*] {
+    set cell_name [get_property $cell name]
+    if {[regexp "^${base}_(\[0-9\]+)\$" $cell_name -> other] && $other > $size && $cell_name ne "sg13g2_buf_1"} {
+      lappend sizes $other
+    }
+  }
+  if {![llength $sizes]} {
+    return ""
+  }
+  set sizes [lsort -integer -unique $sizes]
+  set pick [lindex $sizes 0]
+  if {[regexp {^sg13g2_(buf|inv)$} $base]} {
+    foreach other $sizes {
+      if {$other <= 4 * $size} {
+        set pick $other
+      }
+    }
+  }
+  return ${base}_$pick
+}
+
+proc fix_electrical {round} {
+  global released_places
+  set drivers {}
+  foreach name [electrical_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "eco1 round $round: no pin $name in the electrical report"
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    foreach d $driver {
+      dict set drivers [get_full_name [get_cells -of_objects $d]] 1
+    }
+  }
+  foreach inst [dict keys $drivers] {
+    if {[dict exists $released_places [[sta::sta_to_db_inst [get_cells $inst]] getName]]} {
+      puts "eco1 round $round: $inst is a released cell and is not resized"
+      continue
+    }
+    set old [get_property [get_cells $inst] ref_name]
+    set new [stronger_cell $old]
+    if {$new eq ""} {
+      puts "eco1 round $round: $inst ($old) has no stronger cell"
+      continue
+    }
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$new] 0]
+    puts "eco1 round $round: $inst $old -> $new"
+  }
+}
+
+proc route_changed {before tag} {
+  global block reports
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco1 $tag: $changed nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports/eco1_congestion_$tag.rpt
+  puts "eco1 $tag: congested guides cleared on [clear_congested_guides] nets"
+  reroute $reports/eco1_drc.rpt
+  for {set pass 0} {$pass < 3 && [check_antennas -report_file $reports/eco1_antennas.txt]} {incr pass} {
+    grt::set_allow_congestion 1
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    puts "eco1 $tag: congested guides cleared on [clear_congested_guides] nets"
+    reroute $reports/eco1_drc.rpt
+  }
+}
+
+for {set round 1} {1} {incr round} {
+  estimate_parasitics -placement
+  read_extracted $round
+  set violators [electrical_violators]
+  set slack [worst_slack -max]
+  puts "eco1: extracted round $round: [llength $violators] pins over a slew or capacitance limit, worst setup slack [format %.3f $slack] ns"
+  report_worst_slack -min
+  if {(![llength $violators] && $slack >= 0) || $round > 2} {
+    break
+  }
+  set before [net_pins]
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[dict exists $released_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  hold_released 1
+  repair_slew $eco_slew
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_slew $library_slew
+  fix_electrical $round
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp -max_passes 200 -sequence "sizeup"
+  repair_timing -hold -hold_margin 0.02
+  hold_released 0
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  check_moved
+  route_changed $before round_$round
 }
 
 # FILL

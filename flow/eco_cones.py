@@ -1,6 +1,7 @@
 import argparse
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -271,6 +272,7 @@ parser.add_argument("--registers", required=True)
 parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--frozen-except")
+parser.add_argument("--folder", required=True, help="where the proofs are written and run")
 arguments = parser.parse_args()
 
 OUTPUTS, FUNCTIONS = read_liberty(arguments.liberty)
@@ -299,7 +301,8 @@ for net, (name, pin) in released.drivers.items():
 
 
 # DEPTH
-# Gates between a net and the registers, macros and ports. A released net can stand in for a new one
+# Gates between a net and the registers, macros and ports; a buffer counts as no gate, so that a
+# released net's buffered copy can stand in where the net itself has no load to spare. A released net can stand in for a new one
 # only if it is no deeper: the first cut of the cones took the released decode of a counter's clear,
 # 15 gates deep and built to enter the last gate of the old counter, as the head of the new counter's
 # 13-gate chain, and missed setup by 3.6 ns at placement. Two gates more still missed by 0.8 ns.
@@ -324,7 +327,8 @@ def depths(netlist):
             if missing:
                 pending.extend(missing)
                 continue
-            found[net] = 1 + max((found[other] for other in inputs), default=0)
+            step = 0 if netlist.master(name).startswith("sg13g2_buf") else 1
+            found[net] = step + max((found[other] for other in inputs), default=0)
             pending.pop()
         return found[net]
     return depth
@@ -348,30 +352,160 @@ def match(net):
     return None
 
 
-# A match must hold again on a second, independent set of patterns, or it is refused and the cones
-# are cut again.
-for attempt in range(20):
+# PROOF
+# Simulated equality is not enough: in record_eco1b a net of DROP_QUEUE's cone matched a released net on
+# both pattern sets and was not equal. Every match is therefore proved before it is used. Both cones are
+# written as one combinational Verilog module over the shared registers, latches, macros and ports, with
+# scan_en at 0 as in the simulation, and Yosys's SAT solver proves each pair's difference to be 0. A
+# proof that fails or runs out of time refuses the match.
+PROOF_TIMEOUT = 120
+
+
+def verilog_function(text):
+    out, previous = [], None
+    for token in re.findall(r"\w+|[!*+^()]", text):
+        if previous is not None and (previous == ")" or re.match(r"\w", previous)) and (token in "(!" or re.match(r"\w", token)):
+            out.append("&")
+        out.append({"!": "~", "*": "&", "+": "|", "^": "^", "(": "(", ")": ")", "0": "1'b0", "1": "1'b1"}.get(
+            token, "{" + token + "}" if re.match(r"\w", token) else token))
+        previous = token
+    return " ".join(out)
+
+
+class Miter:
+    def __init__(self):
+        self.inputs, self.lines, self.signals, self.outputs = {}, [], {}, []
+
+    def input(self, key):
+        if key not in self.inputs:
+            self.inputs[key] = f"i{len(self.inputs)}"
+        return self.inputs[key]
+
+    def signal(self, netlist, side, net):
+        pending = [net]
+        while pending:
+            net = pending[-1]
+            if (side, net) in self.signals:
+                pending.pop()
+                continue
+            result = None
+            if net in netlist.inputs:
+                result = "1'b0" if net == "scan_en" else self.input(("port", net))
+            elif net not in netlist.drivers:
+                result = self.input(("floating", net))
+            else:
+                name, pin = netlist.drivers[net]
+                master, pins = netlist.instances[name]
+                function = FUNCTIONS.get((master, re.sub(r"\[.*", "", pin)))
+                if master.startswith(SEQUENTIAL) and not master.startswith("sg13g2_tie") or function is None:
+                    if function == "IQN":
+                        result = "~" + self.input(("state", name, "IQ"))
+                    elif function in (None, "IQ"):
+                        result = self.input(("state", name, pin if not function else function))
+                    else:
+                        sys.exit(f"eco_cones: no proof model for {master} pin {pin} ({function})")
+                else:
+                    inputs = {other_pin: other for other_pin, other in pins.items() if not is_output(netlist, name, other_pin)}
+                    missing = [other for other in inputs.values() if (side, other) not in self.signals]
+                    if missing:
+                        pending.extend(missing)
+                        continue
+                    wire = f"w{len(self.lines)}"
+                    expression = verilog_function(function).format(**{pin: self.signals[(side, other)] for pin, other in inputs.items()})
+                    self.lines.append(f"  wire {wire} = {expression};")
+                    result = wire
+            self.signals[(side, net)] = result
+            pending.pop()
+        return self.signals[(side, net)]
+
+    def pair(self, new_net, released_net, inverted):
+        left = self.signal(new, "new", new_net)
+        right = self.signal(released, "released", released_net)
+        output = f"m{len(self.outputs)}"
+        self.lines.append(f"  // {output}: new {new_net}, released {released_net}{', inverted' if inverted else ''}")
+        self.lines.append(f"  assign {output} = {left} ^ {right}{' ^ 1' if inverted else ''};")
+        self.outputs.append(output)
+        return output
+
+
+def prove(pairs, folder, run):
+    """Proves each (new net, released net, kind); returns the pairs that were not proved equal."""
+    if not pairs:
+        return set()
+    base = f"eco_miter_{run}"
+    miter = Miter()
+    outputs = [miter.pair(net, other, kind == "inverted") for net, other, kind in pairs]
+    with open(f"{folder}/{base}.v", "w") as file:
+        file.write("module eco_miter(" + ", ".join(list(miter.inputs.values()) + miter.outputs) + ");\n")
+        file.write("".join(f"  input {name};  // {' '.join(key)}\n" for key, name in miter.inputs.items()))
+        file.write("".join(f"  output {name};\n" for name in miter.outputs))
+        file.write("\n".join(miter.lines) + "\nendmodule\n")
+    with open(f"{folder}/{base}.ys", "w") as file:
+        file.write(f"read_verilog {base}.v\nhierarchy -top eco_miter\n")
+        for output in outputs:
+            file.write(f"log PROOF {output}\nsat -prove {output} 0 -timeout {PROOF_TIMEOUT}\n")
+    result = subprocess.run(["yosys", "-q", "-l", f"{base}.log", f"{base}.ys"], cwd=folder,
+                            capture_output=True, text=True)
+    if result.returncode:
+        sys.exit(f"eco_cones: the proof run failed (see {folder}/{base}.log): {result.stderr[-500:]}")
+    verdicts = {}
+    current = None
+    for line in open(f"{folder}/{base}.log"):
+        if found := re.match(r"PROOF (m\d+)", line):
+            current = found[1]
+        elif "SAT proof finished - no model found: SUCCESS!" in line and current:
+            verdicts[current] = True
+        elif ("model found: FAIL!" in line or "TIMEOUT" in line) and current:
+            verdicts[current] = False
+    unknown = [output for output in outputs if output not in verdicts]
+    if unknown:
+        sys.exit(f"eco_cones: no verdict for {len(unknown)} proofs (first {unknown[0]}); see {folder}/{base}.log")
+    return {(net, other) for (net, other, kind), output in zip(pairs, outputs) if not verdicts[output]}
+
+
+# CUTS
+# A match must hold again on a second, independent set of patterns, then leave the released net a load
+# to spare under the library's fanout limit of 8 (the ECO adds one buffer to it), and then be proved.
+# Any that fails is refused and the cones are cut again.
+MAX_FANOUT = 8
+proved = set()
+for attempt in range(40):
     gates, leaves = {}, {}
     for register in sorted(registers, key=lambda name: name not in whole):
         if register not in new.instances or register not in released.instances:
             sys.exit(f"eco_cones: register {register} is not in both netlists")
         cone(new, new.instances[register][1]["D"], gates, leaves, (lambda net: None) if register in whole else match)
+    matches = [(net, released.instances[leaf[1]][1][leaf[2]], leaf[0]) for net, leaf in leaves.items()
+               if leaf[0] in ("pin", "inverted")]
     wrong = set()
-    for net, leaf in leaves.items():
-        if leaf[0] in ("pin", "inverted") and leaf[1] not in new.instances:
-            other = released.instances[leaf[1]][1][leaf[2]]
-            expected = new_check.value(net) ^ (MASK if leaf[0] == "inverted" else 0)
-            if released_check.value(other) != expected:
-                wrong.add((net, other))
+    for net, other, kind in matches:
+        expected = new_check.value(net) ^ (MASK if kind == "inverted" else 0)
+        if released_check.value(other) != expected:
+            wrong.add((net, other))
     print(f"eco_cones: cut {attempt + 1}, {len(wrong)} matches refused on the second patterns")
+    if wrong:
+        refused |= wrong
+        continue
+    read = {released.instances[name][1][pin] for kind, name, pin in (leaf for leaf in leaves.values() if leaf[0] in ("pin", "inverted"))}
+    removed = swept(released, registers, read)
+    full = {other for other in read if len([load for load, _ in released.loads[other] if load not in removed]) + 1 > MAX_FANOUT}
+    # A register's own output that a cone reads where no buffered copy of it has a load to spare is
+    # refused once and then taken as it is; it is listed below.
+    crowded = {(net, other) for net, other, kind in matches if other in full} - refused
+    print(f"eco_cones: cut {attempt + 1}, {len(crowded)} matches refused for fanout")
+    if crowded:
+        refused |= crowded
+        continue
+    wrong = prove([entry for entry in matches if entry not in proved], arguments.folder, attempt + 1)
+    proved |= {entry for entry in matches if (entry[0], entry[1]) not in wrong}
+    print(f"eco_cones: cut {attempt + 1}, {len(matches)} matches, {len(wrong)} refused by proof")
     if not wrong:
         break
     refused |= wrong
 else:
-    sys.exit("eco_cones: matches still refused after 20 cuts")
-read = {released.instances[name][1][pin] for kind, name, pin in (leaf for leaf in leaves.values() if leaf[0] in ("pin", "inverted"))}
-removed = swept(released, registers, read)
-
+    sys.exit("eco_cones: matches still refused after 40 cuts")
+over = sorted(full)
+print(f"eco_cones: {len(over)} released nets read by the cones have no load to spare: {' '.join(over)}")
 # The edit list read by the ECO stage: gates with their masters and pins, the nets where the cones
 # meet the released design, and each changed register's new data net.
 with open(arguments.out, "w") as out:

@@ -136,7 +136,10 @@ A new git worktree with ``build`` linked to an empty folder.
 * Own scripts on final_9:
 
   * clock report: insertion 2.741 ns and skew 0.547 ns at the slow corner (7,915 sinks, 32 macro clock
-    pins at 2.194 to 2.341 ns), 1.296 ns and 0.343 ns at the fast corner, CLOCK PASS at both;
+    pins at 2.194 to 2.341 ns), 1.296 ns and 0.343 ns at the fast corner, CLOCK PASS at both. That
+    script took each sink's rising edge; at each sink's active edge (the lockup latches' falling edge)
+    the same database reads 0.610 ns, over the limit (runs/clock_skew_measure.rst), and release 1.0.1
+    replaced it;
   * scan check: every rule passed; 16 chains of 487 or 488 flops, 159 lockup latches, longest hop
     225.9 um, the same report as final_6;
   * SCAN SHIFT PASS (16 chains of up to 488 flops, 552 shifts) and XCHECK PASS on the synthesis and final
@@ -161,7 +164,10 @@ A new git worktree with ``build`` linked to an empty folder.
   (0.67%) on VDD and 8.47 mV (0.71%) on VSS at 135 mW.
 * ``signoff run --only clocks -v`` on final_9 (run clocks_h), for the figures that the full run does not
   print: port skew of ``clk`` 0.185 ns at the slow corner (bar 0.5 ns), mean arrival at its 723 port
-  registers 2.181 ns slow and 0.966 ns fast.
+  registers 2.181 ns slow and 0.966 ns fast. These are sign-off's arrivals (midpoint of the early and late
+  derated arrival, macro clock pins left out); the clock script's 2.194 ns earliest sink above is a late
+  derated arrival over every sink, so the two may not be compared (doc/integration.rst, section Clock
+  tree).
 * ``signoff run --record`` on final_9 from a second clean checkout of commit 60da11c, on the same build
   folder, where the locked files are reached (run record_h): ``SIGNOFF PASS gnateater: 30 passed; not
   applicable: frozen, rebuilt, levels, record``, lock passed. Its figures are in runs/signoff.csv. The

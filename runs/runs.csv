@@ -59,3 +59,10 @@ eco1_f,eco,,,,0,0,,,eco_1_1.rst
 record_eco1a,signoff,-4.853,-118.000,,0,,,,eco_1_1.rst
 eco1_h,eco,0.178,,,0,0,,,eco_1_1.rst
 record_eco1b,signoff,-5.386,-448.400,,0,,,,eco_1_1.rst
+eco1_i,eco,-4.945,,,0,0,,,eco_1_1.rst
+eco1_j,eco,-3.155,,,0,0,,,eco_1_1.rst
+eco1_k,eco,-9.180,,,,,,,eco_1_1.rst
+eco1_l,eco,-2.694,,,0,0,,,eco_1_1.rst
+eco1_m,eco,0.110,,0.030,0,0,,,eco_1_1.rst
+so_eco1_m,signoff,0.280,,0.052,,,,,eco_1_1.rst
+eco1_n,eco,0.092,,0.020,0,0,,,eco_1_1.rst

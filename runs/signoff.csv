@@ -26,3 +26,29 @@ gnateater,setup_slack_ns,0.397785
 gnateater,synth_cells,41025
 gnateater,timed_endpoints,83518
 gnateater,wire_length_um,4.76279e+06
+gnateater_eco1,bench_bist_cycles,20511
+gnateater_eco1,bench_bist_end_ns,57881
+gnateater_eco1,bench_bist_start_ns,6681
+gnateater_eco1,bench_cut_through_cycles,14
+gnateater_eco1,bench_cycles,32309
+gnateater_eco1,bench_dequeue_express_gbps,6.4
+gnateater_eco1,bench_dequeue_gbps,6.402
+gnateater_eco1,bench_dequeue_preempt_gbps,6.4
+gnateater_eco1,bench_enqueue_express_gbps,6.4
+gnateater_eco1,bench_enqueue_gbps,6.4
+gnateater_eco1,bench_enqueue_preempt_gbps,6.4
+gnateater_eco1,bench_express_wait_cycles,20
+gnateater_eco1,bench_frame_65_gbps,4.333
+gnateater_eco1,bench_frame_gbps,6.284
+gnateater_eco1,cell_area_um2,1.04379e+06
+gnateater_eco1,core_area_um2,5.14586e+06
+gnateater_eco1,die_area_um2,5.24666e+06
+gnateater_eco1,excepted_endpoints,13928
+gnateater_eco1,exceptions,14
+gnateater_eco1,hold_slack_ns,0.047129
+gnateater_eco1,max_delays_ns,10
+gnateater_eco1,period_ns,10
+gnateater_eco1,power_mw,135.481
+gnateater_eco1,setup_slack_ns,0.219393
+gnateater_eco1,synth_cells,41124
+gnateater_eco1,wire_length_um,4.84223e+06

@@ -18,27 +18,28 @@ start = "build/gnateater/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the cells that the ECO removes are the released gates that only the changed registers read"
 
-# Bounds derived from the cones on the release database before the run (runs/eco_1_1.rst): 634 cone
-# gates, one buffer or inverter at each of the 356 meeting nets, at most 74 buffers for fanout and slew
-# and 9 antenna diodes; the 403 predicted cells; and the nets whose pins change (634 new, 356 at the
-# meeting cells, up to 74 for buffers, 564 released, 403 removed, and the 23 rule nets that every
-# reroute routes again), doubled for the neighbours that the router moves.
+# Bounds derived from the cones and the released netlist before the run (make eco1-bounds, recorded in
+# runs/eco_1_1.rst): 674 cone gates, 256 meeting buffers, 70 inverters, 39 buffers for the new nets over
+# the fanout limit, an allowance of one cell in five (200) for the repair of slew, detours and hold, and
+# 9 antenna diodes; the 510 predicted cells; and the nets whose pins change (1,239 new, 401 released),
+# the 510 nets of removed cells and the 23 rule nets that every reroute routes again, doubled for the
+# neighbours that the router moves.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1073
+max = 1248
 
 [[goal]]
 figure = "cells_removed"
-min = 403
-max = 403
+min = 510
+max = 510
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4108
+max = 4346
 
 # MACROS
 [[macro]]

@@ -23,57 +23,45 @@ red (`make picture-final`).
 
 Release 1.0.1 is release 1.0 rebuilt from the clock tree stage on, after release 1.0 was found 10 ps over
 the skew limit. Release 1.1 is built from 1.0.1 by the ECO. Each figure names its run: the final
-databases are final_10 (release 1.0.1) and eco1_h (release 1.1), the sign-off runs record_101 and
-record_eco1b (`signoff run --record`, the second stopped once it had failed), and release_1_0_1 the
-`--release` run of 1.0.1.
+databases are final_10 (release 1.0.1) and eco1_n (release 1.1), and the sign-off runs record_101 and
+release_1_0_1 (release 1.0.1) and so_eco1_rec (release 1.1, `signoff run --record --only` on the checks
+that give the recorded figures). The whole sign-off of release 1.1 is the one uninterrupted `make
+signoff` recorded in runs/eco_1_1.rst.
 
-| target | limit | release 1.0.1 (commit fe3e9fd) | release 1.1 (commit of this record) |
+| target | limit | release 1.0.1 (commit fe3e9fd) | release 1.1 (eco1_n) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); release_1_0_1: PASS, 31 passed | not signed off: record_eco1b failed equiv, electrical and slack |
-| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (record_101) | -5.386 ns (record_eco1b), new decode nets routed long |
-| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (record_101) | passed (record_eco1b) |
-| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (record_101) | 9 of 37 items passed (record_eco1b) |
-| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | 2.497 ns slow (clock tree frozen) |
-| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | 0.407 ns slow |
-| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | passed in record_eco1a (eco1_f); not reached in record_eco1b |
-| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | not run to its end |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | check-scan PASS, chains unchanged (eco1_h) |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | SCAN SHIFT PASS, XCHECK PASS (eco1_h) |
-| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | gatesim 24 of 24 (record_eco1b) |
-| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | PASS on the RTL and the resynthesized netlist; FAIL on eco1_h at DROP_QUEUE |
-| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | routing and antennas passed (record_eco1b); DRC and LVS not reached |
-| equivalence and RTL comparison | pass | passed (record_101) | FAIL: 7 bits of DROP_QUEUE (record_eco1b) |
-| ECO size: cells moved, added, removed; nets rerouted | 0; at most 1,073; 403; at most 4,108 | | frozen PASS: 0 moved, 403 removed as predicted (record_eco1b) |
-| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | bench 17 of 17 on the patched RTL (record_eco1b) |
-| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | coverage passed (record_eco1b); mutants passed (record_eco1a); faults 4 of 4 (so_eco1_faults) |
+| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); release_1_0_1: PASS, 31 passed | see runs/eco_1_1.rst |
+| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (record_101) | +0.219 ns (so_eco1_rec) |
+| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (record_101) | +0.047 ns (so_eco1_rec) |
+| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (record_101) | the stage's extraction: no pin over a limit (eco1_n) |
+| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | clock tree frozen |
+| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | clock tree frozen |
+| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | power 135.48 mW (so_eco1_rec) |
+| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | chains unchanged |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | |
+| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | |
+| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on eco1_n's netlist (sat_eco1_n) |
+| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | routing passed (so_eco1_rec) |
+| equivalence and RTL comparison | pass | passed (record_101) | |
+| ECO size: cells moved, added, removed; nets rerouted | 0; at most 1,248; 510; at most 4,346 | | goals 10 of 10 passed, frozen 7 of 7 (so_eco1_rec) |
+| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_eco1_rec) |
+| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | |
 | outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core | same outline (frozen) |
-| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill (eco_10) | 41,136 after synthesis of revision 2 |
+| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill (eco_10) | 41,124 after synthesis of revision 2 (so_eco1_rec); 1,242 added and 510 removed by the ECO (eco1_n) |
 
 ## Status
 
 - Release 1.0.1 is signed off: record_101 ended in `SIGNOFF PASS gnateater: 30 passed; not applicable:
-  frozen, rebuilt, levels, record`, and every own script passes on final_10. Its database comes from the
-  stages up to placement of release 1.0, which were not rebuilt, and a rebuild from the clock tree stage
-  with the fixed flow/cts.tcl (runs/cts_active_edge.rst).
+  frozen, rebuilt, levels, record`, and every own script passes on final_10.
 - Release 1.0 (final_9) was signed off by sign-off's bars but is 10 ps over the specification's skew limit
   by the measure that the clock script now takes (runs/clock_skew_measure.rst). It is replaced by 1.0.1.
-- Release 1.1: not signed off. The ECO stage (flow/eco1.tcl) runs on final_10, keeps every released cell
-  in place, and passes sign-off's frozen check (ports, pins, pin order, outline, clock tree, placement,
-  403 listed removals). Its last sign-off, record_eco1b on eco1_h, failed equivalence on seven bits of
-  `DROP_QUEUE`, where a net of the cone matched a released net in simulation but is not equal, and failed
-  electrical and setup (-5.386 ns) on new decode nets that the stage's repair judged by placement and
-  that route long. Both causes and their fixes are in runs/eco_1_1.rst. `signoff run --release` was not
-  made for release 1.1.
-- Findings of the release 1.0 review that are settled here: the skew measure (runs/clock_skew_measure.rst),
-  the two clock figures and the Liberty latency (doc/integration.rst, section Clock), and the cell limit
-  (Size, below).
-- Open: neither release has yet been built by one uninterrupted `make signoff` from a clean checkout and an
-  empty build folder. Release 1.0.1's stages were rebuilt in a folder of their own and taken into the
-  build folder, and the ECO and both sign-off runs ran from the same checkout in this build folder.
-  `make signoff` stops at the ECO's saturation run on its netlist until the ECO is fixed. The ECO's misses
-  stand in signoff/pending. The revision 2 steps that tests/run.sh adds (sources, saturation bench on the
-  RTL and on the released RTL, and sign-off's lock, design, bench, mutants and coverage on the patched
-  copy) were run one by one and pass; a whole `.ci/run` was not made after they were added.
+- Release 1.1: the ECO (flow/eco_cones.py, flow/eco1.tcl) proves each point where a new cone meets the
+  released design before it uses it, and repairs the new nets on the global route's guides and on
+  extracted wires. Its database eco1_n passes sign-off's recorded checks (so_eco1_rec) and the saturation
+  bench on its netlist; its whole sign-off is the clean rebuild below.
+- Open: the uninterrupted `make signoff` from a clean checkout and an empty build folder, which rebuilds
+  1.0.1 and the ECO and signs off both, and `signoff run --release` for release 1.1.
 
 ## Size
 
@@ -82,7 +70,7 @@ sign-off's size check passes against it. That estimate was made for the planned 
 first synthesis (doc/plan.rst, section on the number of groups) gave 42,204 cells at 16 groups and 36,412
 at 8, so the eight groups left out are worth 5,792 cells. The estimate for `GROUPS` = 8 is therefore
 31,000 - 5,792, about 25,200 cells. Synthesis gives 41,025 cells for release 1.0 (signoff_h), 1.6 times
-that estimate, and 41,136 for release 1.1 (its synthesis report, eco1).
+that estimate, and 41,124 for release 1.1 (so_eco1_rec).
 
 ## Running
 
@@ -102,12 +90,12 @@ with their damaged-input tests (tests/run.sh). `.ci/run` installs what the tests
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops, placement and scan stitching, one checkpoint a stage under `build/gnateater/` |
 | `make gds` | clock tree, global route, detailed route with antenna repair, the timing ECO on extracted wires (`make eco`), the reconnect stage (`make reconnect`), fill, final netlist and GDS |
 | `make views` | GDS, netlist, abstract LEF, SPEF and Liberty at each corner, and the SDC of each mode, in `build/gnateater/views/` |
-| `make signoff` | everything above, the own scripts and `signoff run signoff/gnateater.toml` for release 1.0, then `make eco1-signoff` for release 1.1 |
+| `make signoff` | everything above, the own scripts and `signoff run signoff/gnateater.toml` for release 1.0.1, and `make eco1-signoff` for release 1.1 beside it once the released final database stands |
 | `make eco-src`, `make eco-synth` | revision 2's sources (rtl/, tb/ and model/ with the patches in eco/) and their synthesis by the released script, in `build/gnateater_eco1/` |
 | `make eco1` | the revision 2 ECO on release 1.0's final database (flow/eco_cones.py, flow/eco1.tcl) |
 | `make eco1-signoff` | the views, own scripts and saturation bench on the ECO's database, and `signoff run signoff/gnateater_eco1.toml` |
 | `make eco-saturation`, `make eco-saturation-netlist` | the saturation bench on revision 2's RTL or on a netlist (`ECO_NETLIST=`) |
-| `make eco1-except` | writes the ECO's removed cells to signoff/gnateater_eco1.removed.toml |
+| `make eco1-except`, `make eco1-bounds` | write the ECO's removed cells to signoff/gnateater_eco1.removed.toml, and derive its size bounds from the cones |
 | `make check`, `make check-scan` | the floorplan and scan targets held against the placed database (`SCAN_STAGE=final` for the final one) |
 | `make scan-shift`, `make xcheck` | scan flush through every chain, four-state simulation after reset |
 | `make clock-report`, `make timing-report` | insertion delay and skew over every clock sink, and each mode's slack, at both corners |
