@@ -277,7 +277,7 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv model/*))
 ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-src eco-synth eco1-except eco1 eco1-gds eco1-views eco1-signoff
+.PHONY: eco-src eco-synth eco1-except eco1 eco1-gds eco1-views eco1-signoff eco1-picture
 
 ifndef GIVEN_DB
 
@@ -361,6 +361,12 @@ eco1: $(ECO_OUT)/final.odb
 # The released targets run on the ECO's final database as a given one. The ECO keeps the released scan
 # chains, so their list comes from the release, and check-scan traces them again on the ECO's database.
 ECO_MAKE := $(MAKE) GIVEN_DB=1 OUT=$(ECO_OUT)
+
+# The ECO's placement with its new cells marked, beside the released picture.
+eco1-picture: $(ECO_OUT)/final.odb
+	klayout -zz -r flow/picture_eco.py -rd def=$(ECO_OUT)/final.def -rd released=$(OUT)/final.def \
+	  -rd png=$(ECO_OUT)/final_eco.png > $(ECO_OUT)/logs/picture_eco.log 2>&1 || { tail -5 $(ECO_OUT)/logs/picture_eco.log; exit 1; }
+	@tail -1 $(ECO_OUT)/logs/picture_eco.log
 
 eco1-gds: $(ECO_OUT)/final.odb
 	$(ECO_MAKE) gds

@@ -324,27 +324,68 @@ rounds on extracted wires, and that is the fix still to make here: a second roun
 resizes or buffers the drivers of new nets over a limit, and routes them again. The two released
 registers over the fanout limit (9 of 8) each drive one meeting buffer on top of their released loads.
 
+Sign-off of eco1_n (so_eco1_rec and so_eco1_full)
+------------------------------------------------
+
+``signoff run signoff/gnateater_eco1.toml --record --only bench,size,placement,exceptions,slack,power,routing,frozen,goals``
+on eco1_n at the working tree of commit e87fe0e (run so_eco1_rec) wrote the 26 figures of
+``gnateater_eco1`` to runs/signoff.csv. Its slack check failed only on the pending row of the earlier
+miss, which was then removed:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 108 s
+   PASS  frozen       7 of 7 items passed, 166 s
+   FAIL  slack        84 of 85 items passed, 203 s
+           fail pending/*: nothing fails under the pending row gnateater_eco1:slack: remove the row
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=41124 ... cell_area_um2=1.0438e+06 wire_length_um=4.8422e+06 power_mw=135.48
+            period_ns=10 setup_slack_ns=0.21939 hold_slack_ns=0.047129 exceptions=14 excepted_endpoints=13928
+
+A whole ``signoff run`` on eco1_n in the same working tree (run so_eco1_full), started before the pending
+rows were removed, passed every check that it judged, and failed equiv, electrical and slack only on
+those rows ("nothing fails under the pending row"):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17      PASS  gatesim      24 of 24      PASS  rtl          6 of 6
+   PASS  mutants      2 of 2        PASS  coverage     3 of 3        PASS  frozen       7 of 7
+   PASS  crossings    15 of 15      PASS  clocks       44 of 44      PASS  corners      18 of 18
+   PASS  routing      6 of 6        PASS  ir           2 of 2        PASS  lvs          12 of 12
+   FAIL  equiv        6 of 7 items passed: nothing fails under the pending row gnateater_eco1:equiv
+   FAIL  electrical   37 of 38 items passed: nothing fails under the pending row gnateater_eco1:electrical
+   FAIL  slack        84 of 85 items passed: nothing fails under the pending row gnateater_eco1:slack
+
+Its record check failed too: ``1 figures are not in runs/signoff.csv (--record writes them):
+timed_endpoints``. The figure comes from the constrained check, which so_eco1_rec left out, and
+``signoff run --record --only constrained`` (run so_eco1_rec2) wrote it after commit e87fe0e, where the
+clean rebuild below had already started.
+
+The mutants check's one survivor, ``u_buffer.list_tail[1]`` inverted (mutant 9), is the released RTL's
+equivalent mutant of doc/test.rst, section Mutants.
+
 Bench and own scripts
 ---------------------
 
-* The saturation bench passes on the patched RTL (``make eco-saturation``) and on the resynthesized
-  netlist, and fails on the released RTL, on final_9's netlist and on both planted faults
+* On eco1_n (``make eco1-own``): clock report CLOCK PASS, insertion 2.503 ns and skew 0.413 ns at the
+  slow corner, 1.208 ns and 0.304 ns at the fast one (final_10: 2.496 and 0.407, 1.205 and 0.301; the
+  tree is frozen, and the neighbouring wires changed); scan check PASS with the released chains (16
+  chains of 488 or 487 flops, longest hop 225.9 um); SCAN SHIFT PASS, 552 shifts; XCHECK PASS on the
+  resynthesized and final netlists with ID 0x474E5402; power PASS, BIST 136.80 mW against 95.71 mW of
+  traffic (1.43 times); SATURATION PASS on the resynthesized and final netlists.
+* The saturation bench passes on eco1_n's netlist (``tests/saturation/run.sh`` on
+  build/gnateater_eco1/final.v, run sat_eco1_n: SATURATION PASS), on the patched RTL and on the
+  resynthesized netlist, and fails on the released RTL, on final_9's netlist and on both planted faults
   (sign-off's faults check, 4 of 4, run so_eco1_faults).
-* On eco1_f: clock report PASS (0.407 ns slow, unchanged from final_10), scan check PASS, SCAN SHIFT
-  PASS, XCHECK PASS with ID 0x474E5402 (and XCHECK FAIL with revision 1's ID, as it must). The power run
-  failed because it built revision 1's bench (ID 0x474E5401); tests/power/run.sh now takes the
-  revision's design description (POWER_DESIGN), and it was not run again on an ECO database.
+* Earlier, on eco1_f: XCHECK FAIL with revision 1's ID, as it must. The power run failed there because
+  it built revision 1's bench (ID 0x474E5401); tests/power/run.sh now takes the revision's design
+  description (POWER_DESIGN).
+* The router's incremental routes inside the repair wrote congestion reports under unreadable file
+  names into the working folder (six files in eco1_m and eco1_n). They were deleted; the cause lies in
+  the tool and was not looked into further.
 
 Open
 ----
 
-* Release 1.1 is not signed off. Two causes remain in eco1_h: a false match in the cone of
-  ``DROP_QUEUE`` (a proof of each match, or whole cones, is the fix) and new nets that the repair judged
-  by placement and that route long (a repair round on extracted wires, as in flow/eco.tcl, is the fix).
-* On eco1_h the clock report (0.407 ns, slow), the scan check, SCAN SHIFT and XCHECK (with ID
-  0x474E5402) pass; the saturation bench fails at ``DROP_QUEUE``; the power run and the views were
-  stopped before they ended.
-* Neither release was built by one uninterrupted ``make signoff`` from a clean checkout and an empty
-  build folder.
-* The simulated matches are checked by sign-off's proof only after the ECO. A proof of each match before
-  the stage (a miter of the two cones) would catch a false one earlier.
+* The clean rebuild, which gives release 1.1's sign-off record, is in the section below.

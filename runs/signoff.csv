@@ -51,4 +51,5 @@ gnateater_eco1,period_ns,10
 gnateater_eco1,power_mw,135.481
 gnateater_eco1,setup_slack_ns,0.219393
 gnateater_eco1,synth_cells,41124
+gnateater_eco1,timed_endpoints,83518
 gnateater_eco1,wire_length_um,4.84223e+06

@@ -13,7 +13,13 @@ ECO on its final database (doc/interface.rst gives both revisions).
 
 ![Final placement](runs/final.png)
 
-The picture shows the final database of release 1.0 (`final_9`), whose macros, pins and trunk releases
+![ECO placement](runs/eco_1_1.png)
+
+The second picture shows release 1.1's final database (eco1_n, `make eco1-picture`) with the 1,242 cells
+that the ECO added in magenta, enlarged: the drop counters' cones in the south-west corner, and the
+buffers that carry the register port's address decode to them along the control RAMs.
+
+The first picture shows the final database of release 1.0 (`final_9`), whose macros, pins and trunk releases
 1.0.1 and 1.1 keep: the bank block in the north in facing pairs
 on two west-to-east channels, the control RAMs in the south with the head and tail RAMs stacked, an orange
 bar on each macro's pin edge, the placed cells in green without fill, and the clock trunk and its taps in
@@ -95,6 +101,7 @@ with their damaged-input tests (tests/run.sh). `.ci/run` installs what the tests
 | `make eco1` | the revision 2 ECO on release 1.0's final database (flow/eco_cones.py, flow/eco1.tcl) |
 | `make eco1-signoff` | the views, own scripts and saturation bench on the ECO's database, and `signoff run signoff/gnateater_eco1.toml` |
 | `make eco-saturation`, `make eco-saturation-netlist` | the saturation bench on revision 2's RTL or on a netlist (`ECO_NETLIST=`) |
+| `make eco1-picture` | the ECO's placement with its new cells marked |
 | `make eco1-except`, `make eco1-bounds` | write the ECO's removed cells to signoff/gnateater_eco1.removed.toml, and derive its size bounds from the cones |
 | `make check`, `make check-scan` | the floorplan and scan targets held against the placed database (`SCAN_STAGE=final` for the final one) |
 | `make scan-shift`, `make xcheck` | scan flush through every chain, four-state simulation after reset |
