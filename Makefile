@@ -247,6 +247,14 @@ picture: $(OUT)/place.odb
 picture-final: $(OUT)/final.odb
 	klayout -zz -r flow/picture_final.py -rd def=$(OUT)/final.def -rd png=$(OUT)/final.png > $(OUT)/logs/picture_final.log 2>&1
 
+# PATH EXCERPTS
+# The worst extracted setup and hold path of each mode in a sign-off run's reports, for the run records.
+PATHS_RUN ?= build/signoff/gnateater
+PATHS_NAME ?= $(notdir $(PATHS_RUN))
+.PHONY: path-excerpts
+path-excerpts:
+	python3 flow/path_excerpts.py $(PATHS_RUN) $(PATHS_NAME) > runs/paths_$(PATHS_NAME).txt
+
 # PIN MAP
 # The pin and supply tap tables of the integration notes, from a final database and the tap currents of a
 # sign-off IR run. The database is only read, so the target never rebuilds it.

@@ -365,6 +365,28 @@ clean rebuild below had already started.
 The mutants check's one survivor, ``u_buffer.list_tail[1]`` inverted (mutant 9), is the released RTL's
 equivalent mutant of doc/test.rst, section Mutants.
 
+Release run of eco1_n (release_1_1)
+-----------------------------------
+
+``signoff run signoff/gnateater_eco1.toml --release`` on eco1_n at commit b4bb34e (run release_1_1):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6       PASS  electrical   37 of 37     PASS  slack        84 of 84
+   PASS  frozen       7 of 7       PASS  goals        10 of 10     PASS  faults       4 of 4
+   PASS  drc          3 of 3       PASS  lvs          12 of 12     PASS  ir           2 of 2
+   PASS  gatesim      24 of 24     PASS  mutants      2 of 2       PASS  record       29 of 29
+   SIGNOFF PASS gnateater_eco1: 32 passed; not applicable: rebuilt, levels
+
+Its figures: setup +0.2194 ns and hold +0.0471 ns in the worst mode, IR drop 0.706% (8.47 mV) at
+135.48 mW, sign-off's clock spread 0.402 ns and port skew 0.196 ns, and the ECO's size: 1,235 cells
+added (the 7 antenna diodes are not counted), 510 removed, 0 moved, 0 resized, 2,334 nets rerouted,
+against bounds of 1,248, 510, 0 and 4,346. The worst extracted paths of each mode are in
+runs/paths_release_1_1.txt (``make path-excerpts``); the worst setup path runs from the register port's
+address register ``u_csr.reg_addr[3]_reg`` to ``u_csr.u_drop_limit.count[27]_reg`` through the new
+decode. Slack before and after the ECO, from the release runs: setup +0.398 ns and hold +0.042 ns on
+final_10 (release_1_0_1), +0.219 ns and +0.047 ns on eco1_n (release_1_1).
+
 Bench and own scripts
 ---------------------
 
@@ -389,3 +411,9 @@ Open
 ----
 
 * The clean rebuild, which gives release 1.1's sign-off record, is in the section below.
+
+Clean rebuild
+-------------
+
+``make signoff`` from a fresh clone of commit e87fe0e with an empty build folder (run clean_11) started
+at 12:20 UTC; its record follows once it ends.

@@ -29,45 +29,47 @@ red (`make picture-final`).
 
 Release 1.0.1 is release 1.0 rebuilt from the clock tree stage on, after release 1.0 was found 10 ps over
 the skew limit. Release 1.1 is built from 1.0.1 by the ECO. Each figure names its run: the final
-databases are final_10 (release 1.0.1) and eco1_n (release 1.1), and the sign-off runs record_101 and
-release_1_0_1 (release 1.0.1) and so_eco1_rec (release 1.1, `signoff run --record --only` on the checks
-that give the recorded figures). The whole sign-off of release 1.1 is the one uninterrupted `make
-signoff` recorded in runs/eco_1_1.rst.
+databases are final_10 (release 1.0.1) and eco1_n (release 1.1); the sign-off runs are record_101 and
+release_1_0_1 (`signoff run --release`, commit 9636dec) for release 1.0.1, and release_1_1 (`signoff run
+--release`, commit b4bb34e) for release 1.1. The clean rebuild of both, one uninterrupted `make signoff`,
+is recorded in runs/eco_1_1.rst.
 
-| target | limit | release 1.0.1 (commit fe3e9fd) | release 1.1 (eco1_n) |
+| target | limit | release 1.0.1 (final_10) | release 1.1 (eco1_n) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); release_1_0_1: PASS, 31 passed | see runs/eco_1_1.rst |
-| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (record_101) | +0.219 ns (so_eco1_rec) |
-| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (record_101) | +0.047 ns (so_eco1_rec) |
-| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (record_101) | the stage's extraction: no pin over a limit (eco1_n) |
-| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | clock tree frozen |
-| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | clock tree frozen |
-| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | power 135.48 mW (so_eco1_rec) |
-| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | chains unchanged |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | |
-| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | |
-| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on eco1_n's netlist (sat_eco1_n) |
-| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | routing passed (so_eco1_rec) |
-| equivalence and RTL comparison | pass | passed (record_101) | |
-| ECO size: cells moved, added, removed; nets rerouted | 0; at most 1,248; 510; at most 4,346 | | goals 10 of 10 passed, frozen 7 of 7 (so_eco1_rec) |
-| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_eco1_rec) |
-| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | |
+| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); `--release`: PASS, 31 passed (release_1_0_1) | `--release`: PASS, 32 passed (release_1_1) |
+| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (release_1_0_1) | +0.219 ns (release_1_1) |
+| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (release_1_0_1) | +0.047 ns (release_1_1) |
+| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (release_1_0_1) | 37 of 37 items passed (release_1_1) |
+| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | 2.503 ns slow, 1.208 ns fast (eco1_n) |
+| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | 0.413 ns slow, 0.304 ns fast (eco1_n) |
+| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | 0.706% at 135.48 mW (release_1_1) |
+| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | BIST, 136.80 mW against 95.71 mW (eco1_n) |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | the same chains, check-scan PASS (eco1_n) |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | SCAN SHIFT PASS, XCHECK PASS with ID 0x474E5402 (eco1_n) |
+| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | gatesim 24 of 24 (release_1_1) |
+| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the RTL, the resynthesized and the final netlist (eco1_n) |
+| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | passed (release_1_1) |
+| equivalence and RTL comparison | pass | passed (record_101) | passed (release_1_1) |
+| ECO size: cells moved, added, removed, resized; nets rerouted | 0; at most 1,248; 510; -; at most 4,346 | | 0; 1,235; 510; 0; 2,334 (release_1_1) |
+| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (release_1_1) |
+| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | passed, faults 4 of 4 (release_1_1) |
 | outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core | same outline (frozen) |
-| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill (eco_10) | 41,124 after synthesis of revision 2 (so_eco1_rec); 1,242 added and 510 removed by the ECO (eco1_n) |
+| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill | 41,124 after synthesis of revision 2; 62,514 placed (release_1_1) |
 
 ## Status
 
-- Release 1.0.1 is signed off: record_101 ended in `SIGNOFF PASS gnateater: 30 passed; not applicable:
-  frozen, rebuilt, levels, record`, and every own script passes on final_10.
+- Release 1.0.1 is signed off (record_101, release_1_0_1 at commit 9636dec), and every own script passes
+  on final_10.
+- Release 1.1 is signed off: release_1_1, `signoff run signoff/gnateater_eco1.toml --release` on eco1_n at
+  commit b4bb34e, ended in `SIGNOFF PASS gnateater_eco1: 32 passed; not applicable: rebuilt, levels`, and
+  every own script passes on eco1_n's netlist. The ECO (flow/eco_cones.py, flow/eco1.tcl) proves each
+  point where a new cone meets the released design before it uses it, keeps every released cell in
+  place, and repairs the new nets on the global route's guides and on extracted wires
+  (runs/eco_1_1.rst).
 - Release 1.0 (final_9) was signed off by sign-off's bars but is 10 ps over the specification's skew limit
   by the measure that the clock script now takes (runs/clock_skew_measure.rst). It is replaced by 1.0.1.
-- Release 1.1: the ECO (flow/eco_cones.py, flow/eco1.tcl) proves each point where a new cone meets the
-  released design before it uses it, and repairs the new nets on the global route's guides and on
-  extracted wires. Its database eco1_n passes sign-off's recorded checks (so_eco1_rec) and the saturation
-  bench on its netlist; its whole sign-off is the clean rebuild below.
-- Open: the uninterrupted `make signoff` from a clean checkout and an empty build folder, which rebuilds
-  1.0.1 and the ECO and signs off both, and `signoff run --release` for release 1.1.
+- The clean rebuild from an empty build folder (`make signoff`) and its outcome are in runs/eco_1_1.rst,
+  section Clean rebuild.
 
 ## Size
 
@@ -109,6 +111,7 @@ with their damaged-input tests (tests/run.sh). `.ci/run` installs what the tests
 | `make power` | traffic power beside BIST power on the final netlist |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make correlate` | fits the wire estimates' layer and via values to a sign-off run's extraction (flow/layer_rc.tcl) |
+| `make path-excerpts` | the worst extracted setup and hold path of each mode from a sign-off run's reports (`PATHS_RUN=`) |
 | `make pin-map` | the pin and supply tap tables of the integration notes (doc/pin_map.rst) |
 | `make picture-final` | the picture of the final placement: macros with their pin edges, cells and the clock trunk |
 
