@@ -231,7 +231,16 @@ Checks and simulations
      - ``s_axis_tready``, ``m_axis_tvalid``, ``csr_ack`` and ``jtag_tdo`` are never unknown from reset through
        1,500 cycles, a register read and an IDCODE scan, and none of them nor ``scan_out`` is unknown in
        shift once the chains are flushed
-     - pass on the synthesized netlist and the final netlist of run final_9 (run H)
+     - pass on the synthesized netlist and the final netlist of run final_9 (run H); with ID 0x474E5402,
+       pass on revision 2's resynthesized netlist and on eco1_n's final netlist
+   * - saturation bench, revision 2 (``tests/saturation``)
+     - presets each of the five drop counters by a force on its flops: 0x5A5A5A5A in trials that find
+       the lead of ``reg_clk`` at which a clear meets an increment, then 0xFFFFFFFD; drops five frames
+       of the matching kind past the top, reads 0xFFFFFFFF, then clears with an increment in the same
+       cycle and reads one
+     - pass on revision 2's RTL, its resynthesized netlist and eco1_n's final netlist; fail on the
+       released RTL and on both planted faults (``tests/faults/drop_counter_wrap.patch``,
+       ``drop_counter_early_stop.patch``)
 
 Each check was also run on a damaged input and failed: a database with one hop pulled to 400 um, three flops
 taken off a chain, one lockup latch removed and one scan enable left open; a netlist with a chain three flops

@@ -6,7 +6,7 @@ Revision 2 changes two things that software can see. Each of the five drop count
 counter's increment is taken only below all ones, and the ID constant), and eco/tb.patch and
 eco/model.patch carry the bench and model. ``make eco-src`` applies them to a copy of rtl/, tb/ and
 model/ in ``build/gnateater_eco1/src``, and the released synthesis script synthesizes that copy
-(``make eco-synth``: 41,136 cells against the release's 41,025).
+(``make eco-synth``: 41,124 cells by sign-off's count, against the release's 41,025).
 
 The ECO is placed into the final database of the release that it starts from. That release is 1.0.1
 (final_10), which rebuilt release 1.0 from the clock tree stage on with the clock tree fix of
@@ -328,7 +328,7 @@ Sign-off of eco1_n (so_eco1_rec and so_eco1_full)
 ------------------------------------------------
 
 ``signoff run signoff/gnateater_eco1.toml --record --only bench,size,placement,exceptions,slack,power,routing,frozen,goals``
-on eco1_n at the working tree of commit e87fe0e (run so_eco1_rec) wrote the 26 figures of
+on eco1_n, in the working tree that was then committed as e87fe0e (run so_eco1_rec), wrote the 26 figures of
 ``gnateater_eco1`` to runs/signoff.csv. Its slack check failed only on the pending row of the earlier
 miss, which was then removed:
 
