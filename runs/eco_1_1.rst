@@ -415,5 +415,19 @@ Open
 Clean rebuild
 -------------
 
-``make signoff`` from a fresh clone of commit e87fe0e with an empty build folder (run clean_11) started
-at 12:20 UTC; its record follows once it ends.
+``make signoff`` (THREADS 8) from a fresh clone of commit e87fe0e with an empty build folder (run
+clean_11), started at 12:20 UTC, in one uninterrupted run. The checkout did not change while it ran.
+
+* Release 1.0.1: every stage's key equals that of the build folder where final_10 was made, and
+  ``cmp`` found synth.v, floorplan.odb, place.odb, cts.odb, groute.odb, droute.odb, final.odb and final.v
+  byte for byte equal to final_10's; the GDS differs only in the date stamps of its library and cell
+  headers (a record-by-record comparison with those stamps set aside). Its final database stood at
+  14:21. ``signoff run signoff/gnateater.toml`` then ended in ``SIGNOFF PASS gnateater: 31 passed; not
+  applicable: frozen, rebuilt, levels``, with lock and record compared: setup +0.3978 ns, hold
+  +0.0417 ns, power 135.45 mW. The own scripts passed: CLOCK PASS (insertion 2.496 ns, skew 0.407 ns
+  slow; 1.205 ns fast), the floorplan and scan checks, SCAN SHIFT PASS (552 shifts), XCHECK PASS on
+  both netlists, and the power run (BIST 1.43 times traffic). The worst extracted path of each mode is
+  in runs/paths_clean_11_gnateater.txt.
+* Release 1.1: the cones (flow/eco_cones.py) were the same as above, line for line, and the ECO's
+  eco1_groute.odb, final.odb, final.def and final.v are byte for byte those of eco1_n (its GDS again
+  differs only in date stamps). The ECO's extracted rounds read -0.022 ns and +0.092 ns, as in eco1_n.
