@@ -403,6 +403,9 @@ Bench and own scripts
 * Earlier, on eco1_f: XCHECK FAIL with revision 1's ID, as it must. The power run failed there because
   it built revision 1's bench (ID 0x474E5401); tests/power/run.sh now takes the revision's design
   description (POWER_DESIGN).
+* ``.ci/run`` on a fresh clone of commit f9cb879, with an empty HOME and an empty build folder (run
+  ci_11): ``15 passed, 0 failed``, among them revision 2's sources, the saturation bench on its RTL and
+  on the released RTL, and sign-off's lock, design, bench, mutants and coverage on the patched copy.
 * The router's incremental routes inside the repair wrote congestion reports under unreadable file
   names into the working folder (six files in eco1_m and eco1_n). They were deleted; the cause lies in
   the tool and was not looked into further.
@@ -410,7 +413,10 @@ Bench and own scripts
 Open
 ----
 
-* The clean rebuild, which gives release 1.1's sign-off record, is in the section below.
+* The one uninterrupted ``make signoff`` from a clean checkout (clean_11, below) signed off release 1.0.1
+  and built release 1.1 byte for byte, but its sign-off of release 1.1 failed on the record check, for a
+  figure missing from runs/signoff.csv at that commit. The same databases pass ``--release``
+  (release_1_1). A clean run at a commit that holds the figure is still to be made.
 
 Clean rebuild
 -------------
@@ -431,3 +437,23 @@ clean_11), started at 12:20 UTC, in one uninterrupted run. The checkout did not 
 * Release 1.1: the cones (flow/eco_cones.py) were the same as above, line for line, and the ECO's
   eco1_groute.odb, final.odb, final.def and final.v are byte for byte those of eco1_n (its GDS again
   differs only in date stamps). The ECO's extracted rounds read -0.022 ns and +0.092 ns, as in eco1_n.
+  Its own scripts passed: CLOCK PASS (insertion 2.503 ns, skew 0.413 ns slow; 1.208 ns and 0.304 ns
+  fast), the scan check, SCAN SHIFT PASS, XCHECK PASS with ID 0x474E5402 on both netlists, the power
+  run (BIST 1.43 times traffic) and SATURATION PASS on the resynthesized and the final netlist.
+  ``signoff run signoff/gnateater_eco1.toml`` passed every check but one and ended in a failure:
+
+  .. code-block:: text
+
+     PASS  frozen       7 of 7       PASS  goals        10 of 10     PASS  faults       4 of 4
+     PASS  drc          3 of 3       PASS  equiv        6 of 6       PASS  slack        84 of 84
+     FAIL  record       27 of 28 items passed, 0 s
+             fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+     SIGNOFF FAIL gnateater_eco1 (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+  The cause is the recorded figures at commit e87fe0e, which lacked ``timed_endpoints`` (see so_eco1_rec
+  above); so_eco1_rec2 added it in commit b4bb34e, after this run had started. Its figures equal those of
+  release_1_1: setup +0.2194 ns, hold +0.0471 ns, power 135.48 mW; the worst extracted paths are in
+  runs/paths_clean_11_gnateater_eco1.txt.
+* ``make signoff`` therefore ended with an error at the ECO's sign-off, after 3 h 17 min (11,810 s), with
+  every other target done. A second uninterrupted run from a clean checkout at a commit that holds the
+  figure was not started: it takes about 3 h 20 min, longer than this session had left.

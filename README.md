@@ -68,8 +68,16 @@ is recorded in runs/eco_1_1.rst.
   (runs/eco_1_1.rst).
 - Release 1.0 (final_9) was signed off by sign-off's bars but is 10 ps over the specification's skew limit
   by the measure that the clock script now takes (runs/clock_skew_measure.rst). It is replaced by 1.0.1.
-- The clean rebuild from an empty build folder (`make signoff`) and its outcome are in runs/eco_1_1.rst,
-  section Clean rebuild.
+- Clean rebuild (run clean_11, runs/eco_1_1.rst): one uninterrupted `make signoff` from a fresh clone of
+  commit e87fe0e and an empty build folder, 3 h 17 min at 8 threads. It rebuilt release 1.0.1 byte for
+  byte (final_10) and signed it off (`SIGNOFF PASS gnateater: 31 passed`), and rebuilt release 1.1's
+  databases byte for byte (eco1_n), with every own script passing on both. Its sign-off of release 1.1
+  passed 31 checks and failed the record check: the figure `timed_endpoints` was not yet in
+  runs/signoff.csv at that commit. It was added in commit b4bb34e, where release_1_1 passes.
+- Open: a clean `make signoff` at a commit that holds that figure, so that one uninterrupted run ends in
+  SIGNOFF PASS for both configurations.
+- CI (`.ci/run`) passed on a fresh clone of commit f9cb879 with an empty HOME and build folder: 15 steps,
+  about 20 minutes (run ci_11).
 
 ## Size
 
