@@ -416,7 +416,8 @@ Open
 * The one uninterrupted ``make signoff`` from a clean checkout (clean_11, below) signed off release 1.0.1
   and built release 1.1 byte for byte, but its sign-off of release 1.1 failed on the record check, for a
   figure missing from runs/signoff.csv at that commit. The same databases pass ``--release``
-  (release_1_1). A clean run at a commit that holds the figure is still to be made.
+  (release_1_1), and clean_11's own build folder passes sign-off at commit c321826
+  (clean_11_eco1_head). A clean run at a commit that holds the figure is still to be made.
 
 Clean rebuild
 -------------
@@ -454,6 +455,10 @@ clean_11), started at 12:20 UTC, in one uninterrupted run. The checkout did not 
   above); so_eco1_rec2 added it in commit b4bb34e, after this run had started. Its figures equal those of
   release_1_1: setup +0.2194 ns, hold +0.0471 ns, power 135.48 mW; the worst extracted paths are in
   runs/paths_clean_11_gnateater_eco1.txt.
-* ``make signoff`` therefore ended with an error at the ECO's sign-off, after 3 h 17 min (11,810 s), with
+* Once clean_11 had ended, ``signoff run signoff/gnateater_eco1.toml`` from a fresh clone of commit
+  c321826, whose build folder is clean_11's (run clean_11_eco1_head), read the same databases with the
+  figure recorded and ended in ``SIGNOFF PASS gnateater_eco1: 32 passed; not applicable: rebuilt,
+  levels``, record compared.
+* ``make signoff`` itself ended with an error at the ECO's sign-off, after 3 h 17 min (11,810 s), with
   every other target done. A second uninterrupted run from a clean checkout at a commit that holds the
   figure was not started: it takes about 3 h 20 min, longer than this session had left.

@@ -73,7 +73,9 @@ is recorded in runs/eco_1_1.rst.
   byte (final_10) and signed it off (`SIGNOFF PASS gnateater: 31 passed`), and rebuilt release 1.1's
   databases byte for byte (eco1_n), with every own script passing on both. Its sign-off of release 1.1
   passed 31 checks and failed the record check: the figure `timed_endpoints` was not yet in
-  runs/signoff.csv at that commit. It was added in commit b4bb34e, where release_1_1 passes.
+  runs/signoff.csv at that commit. It was added in commit b4bb34e, where release_1_1 passes, and the
+  clean run's own build folder then passed `signoff run signoff/gnateater_eco1.toml` at commit c321826
+  (`SIGNOFF PASS gnateater_eco1: 32 passed`, run clean_11_eco1_head).
 - Open: a clean `make signoff` at a commit that holds that figure, so that one uninterrupted run ends in
   SIGNOFF PASS for both configurations.
 - CI (`.ci/run`) passed on a fresh clone of commit f9cb879 with an empty HOME and build folder: 15 steps,
