@@ -413,11 +413,15 @@ Bench and own scripts
 Open
 ----
 
-* The one uninterrupted ``make signoff`` from a clean checkout (clean_11, below) signed off release 1.0.1
-  and built release 1.1 byte for byte, but its sign-off of release 1.1 failed on the record check, for a
-  figure missing from runs/signoff.csv at that commit. The same databases pass ``--release``
-  (release_1_1), and clean_11's own build folder passes sign-off at commit c321826
-  (clean_11_eco1_head). A clean run at a commit that holds the figure is still to be made.
+* Nothing of this release is open. The clean rebuild that closes it is clean_12 below: one uninterrupted
+  ``make signoff`` from a clean checkout of commit e94e8ff and an empty build folder, ending in SIGNOFF
+  PASS for both configurations.
+* The router's incremental routes inside the ECO's repair still write files with unreadable names into
+  the checkout's root (five in clean_12). They are not part of any result; the cause lies in the tool
+  and was not looked into.
+* Between clean rebuilds, the global-route checkpoint groute.odb is not always byte for byte the same
+  (clean_12, below); every later database was. The cause was not looked into beyond what is written
+  there.
 
 Clean rebuild
 -------------
@@ -434,7 +438,8 @@ clean_11), started at 12:20 UTC, in one uninterrupted run. The checkout did not 
   +0.0417 ns, power 135.45 mW. The own scripts passed: CLOCK PASS (insertion 2.496 ns, skew 0.407 ns
   slow; 1.205 ns fast), the floorplan and scan checks, SCAN SHIFT PASS (552 shifts), XCHECK PASS on
   both netlists, and the power run (BIST 1.43 times traffic). The worst extracted path of each mode is
-  in runs/paths_clean_11_gnateater.txt.
+  were written to runs/paths_clean_11_gnateater.txt, which clean_12's excerpts replace (equal to them
+  line for line but for the heading).
 * Release 1.1: the cones (flow/eco_cones.py) were the same as above, line for line, and the ECO's
   eco1_groute.odb, final.odb, final.def and final.v are byte for byte those of eco1_n (its GDS again
   differs only in date stamps). The ECO's extracted rounds read -0.022 ns and +0.092 ns, as in eco1_n.
@@ -454,7 +459,8 @@ clean_11), started at 12:20 UTC, in one uninterrupted run. The checkout did not 
   The cause is the recorded figures at commit e87fe0e, which lacked ``timed_endpoints`` (see so_eco1_rec
   above); so_eco1_rec2 added it in commit b4bb34e, after this run had started. Its figures equal those of
   release_1_1: setup +0.2194 ns, hold +0.0471 ns, power 135.48 mW; the worst extracted paths are in
-  runs/paths_clean_11_gnateater_eco1.txt.
+  runs/paths_clean_11_gnateater_eco1.txt, which clean_12's excerpts replace (equal line for line but
+  for the heading).
 * Once clean_11 had ended, ``signoff run signoff/gnateater_eco1.toml`` from a fresh clone of commit
   c321826, whose build folder is clean_11's (run clean_11_eco1_head), read the same databases with the
   figure recorded and ended in ``SIGNOFF PASS gnateater_eco1: 32 passed; not applicable: rebuilt,
@@ -462,3 +468,42 @@ clean_11), started at 12:20 UTC, in one uninterrupted run. The checkout did not 
 * ``make signoff`` itself ended with an error at the ECO's sign-off, after 3 h 17 min (11,810 s), with
   every other target done. A second uninterrupted run from a clean checkout at a commit that holds the
   figure was not started: it takes about 3 h 20 min, longer than this session had left.
+
+Clean rebuild at a commit with every recorded figure (clean_12)
+----------------------------------------------------------------
+
+``make signoff`` (THREADS 8) from a fresh clone of commit e94e8ff with an empty build folder (run
+clean_12), started at 17:03:32 UTC and ended at 20:15:13 UTC with exit status 0, after 11,501 s (3 h 12
+min), in one uninterrupted run. The checkout's tracked files did not change while it ran.
+
+* Release 1.0.1: every stage's key equals that of the build folder of final_10. ``cmp`` against
+  final_10's folder found synth.v, floorplan.odb, macros.odb, pins.odb, pdn.odb, scan.odb, place.odb,
+  cts_tree.odb, cts.odb, droute.odb, eco.odb, reconnect.odb, final.odb, final.def, final.v and the
+  func view ``gnateater_func_slow.lib`` byte for byte equal. The GDS differs only in the date stamps of
+  its library and cell headers (a record-by-record comparison with those stamps set aside, 9,258,437
+  records). groute.odb was 64 bytes shorter than clean_11's and final_10's: the DEF and the routing
+  guides written from both databases were equal byte for byte, so the difference lies in data that
+  neither carries, such as the pin access points that the stage computes on eight threads; droute.odb,
+  which the next stage builds from it, was byte for byte final_10's. The final database stood at
+  19:01:32. ``signoff run signoff/gnateater.toml`` then ended in ``SIGNOFF PASS gnateater: 31 passed;
+  not applicable: frozen, rebuilt, levels``, lock and record compared: setup +0.3978 ns, hold
+  +0.0417 ns, IR drop 0.706% at 135.45 mW, 41,025 cells after synthesis and 61,782 placed. The own
+  scripts passed: CLOCK PASS (insertion 2.496 ns and skew 0.407 ns slow, 1.205 ns and 0.301 ns fast),
+  the floorplan, abstract and scan checks, SCAN SHIFT PASS (552 shifts), XCHECK PASS on both netlists,
+  and the power run (BIST 136.77 mW, 1.43 times traffic).
+* Release 1.1: the cones (cones.tsv) were line for line those of eco1_n, and the ECO's synth.v,
+  eco1_groute.odb, final.odb, final.def and final.v were byte for byte eco1_n's; the GDS differs only in
+  date stamps (9,387,597 records). The extracted rounds read -0.022 ns and +0.092 ns, as in eco1_n. The
+  final database stood at 19:26:49. ``signoff run signoff/gnateater_eco1.toml`` ended in ``SIGNOFF PASS
+  gnateater_eco1: 32 passed; not applicable: rebuilt, levels``, lock and record compared: setup
+  +0.2194 ns, hold +0.0471 ns, IR drop 0.706% at 135.48 mW, 41,124 cells after synthesis and 62,514
+  placed. The own scripts passed: CLOCK PASS (insertion 2.503 ns and skew 0.413 ns slow, 1.208 ns and
+  0.304 ns fast), the abstract and scan checks, SCAN SHIFT PASS, XCHECK PASS with ID 0x474E5402 on both
+  netlists, the power run (BIST 136.80 mW, 1.43 times traffic) and SATURATION PASS on the resynthesized
+  and the final netlist.
+* The worst extracted setup and hold path of each mode are in runs/paths_clean_12_gnateater.txt and
+  runs/paths_clean_12_gnateater_eco1.txt (flow/path_excerpts.py on the run's sign-off folders). They
+  are equal line for line, but for the heading, to those of clean_11 and of the release runs
+  (runs/paths_release_1_0_1.txt and runs/paths_release_1_1.txt).
+* The router's incremental routes in the ECO's repair left five files with unreadable names in the
+  checkout's root, as in eco1_m and eco1_n; they were not committed.

@@ -70,3 +70,5 @@ release_1_1,signoff,0.219,0.000,0.047,0,0,1043790,62514,eco_1_1.rst
 clean_11,signoff,0.398,0.000,0.042,0,0,1035700,61782,eco_1_1.rst
 clean_11_eco1,signoff,0.219,0.000,0.047,0,0,1043790,62514,eco_1_1.rst
 clean_11_eco1_head,signoff,0.219,0.000,0.047,0,0,1043790,62514,eco_1_1.rst
+clean_12,signoff,0.398,0.000,0.042,0,0,1035710,61782,eco_1_1.rst
+clean_12_eco1,signoff,0.219,0.000,0.047,0,0,1043790,62514,eco_1_1.rst

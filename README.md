@@ -31,8 +31,8 @@ Release 1.0.1 is release 1.0 rebuilt from the clock tree stage on, after release
 the skew limit. Release 1.1 is built from 1.0.1 by the ECO. Each figure names its run: the final
 databases are final_10 (release 1.0.1) and eco1_n (release 1.1); the sign-off runs are record_101 and
 release_1_0_1 (`signoff run --release`, commit 9636dec) for release 1.0.1, and release_1_1 (`signoff run
---release`, commit b4bb34e) for release 1.1. The clean rebuild of both, one uninterrupted `make signoff`,
-is recorded in runs/eco_1_1.rst.
+--release`, commit b4bb34e) for release 1.1. The clean rebuild of both, one uninterrupted `make signoff`
+at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_1_1.rst.
 
 | target | limit | release 1.0.1 (final_10) | release 1.1 (eco1_n) |
 |---|---|---|---|
@@ -68,16 +68,14 @@ is recorded in runs/eco_1_1.rst.
   (runs/eco_1_1.rst).
 - Release 1.0 (final_9) was signed off by sign-off's bars but is 10 ps over the specification's skew limit
   by the measure that the clock script now takes (runs/clock_skew_measure.rst). It is replaced by 1.0.1.
-- Clean rebuild (run clean_11, runs/eco_1_1.rst): one uninterrupted `make signoff` from a fresh clone of
-  commit e87fe0e and an empty build folder, 3 h 17 min at 8 threads. It rebuilt release 1.0.1 byte for
-  byte (final_10) and signed it off (`SIGNOFF PASS gnateater: 31 passed`), and rebuilt release 1.1's
-  databases byte for byte (eco1_n), with every own script passing on both. Its sign-off of release 1.1
-  passed 31 checks and failed the record check: the figure `timed_endpoints` was not yet in
-  runs/signoff.csv at that commit. It was added in commit b4bb34e, where release_1_1 passes, and the
-  clean run's own build folder then passed `signoff run signoff/gnateater_eco1.toml` at commit c321826
-  (`SIGNOFF PASS gnateater_eco1: 32 passed`, run clean_11_eco1_head).
-- Open: a clean `make signoff` at a commit that holds that figure, so that one uninterrupted run ends in
-  SIGNOFF PASS for both configurations.
+- Clean rebuild (run clean_12, runs/eco_1_1.rst): one uninterrupted `make signoff` from a fresh clone of
+  commit e94e8ff and an empty build folder, 3 h 12 min at 8 threads, ended in `SIGNOFF PASS gnateater:
+  31 passed` and `SIGNOFF PASS gnateater_eco1: 32 passed`. It rebuilt release 1.0.1's final database
+  and release 1.1's byte for byte (final_10, eco1_n; the GDS files differ only in date stamps), and
+  every own script passed on both final netlists.
+- Open: the router's incremental routes in the ECO's repair write files with unreadable names into the
+  checkout's root, and the global-route checkpoint is not always byte for byte the same between
+  rebuilds, though every later database is (runs/eco_1_1.rst). Neither was traced to its cause.
 - CI (`.ci/run`) passed on a fresh clone of commit f9cb879 with an empty HOME and build folder: 15 steps,
   about 20 minutes (run ci_11).
 
