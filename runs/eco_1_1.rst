@@ -507,3 +507,5 @@ min), in one uninterrupted run. The checkout's tracked files did not change whil
   (runs/paths_release_1_0_1.txt and runs/paths_release_1_1.txt).
 * The router's incremental routes in the ECO's repair left five files with unreadable names in the
   checkout's root, as in eco1_m and eco1_n; they were not committed.
+* ``.ci/run`` on a fresh clone of commit e851b4f, which records clean_12, with an empty HOME and an
+  empty build folder (run ci_12): ``15 passed, 0 failed`` in 983 s.

@@ -76,8 +76,8 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
 - Open: the router's incremental routes in the ECO's repair write files with unreadable names into the
   checkout's root, and the global-route checkpoint is not always byte for byte the same between
   rebuilds, though every later database is (runs/eco_1_1.rst). Neither was traced to its cause.
-- CI (`.ci/run`) passed on a fresh clone of commit f9cb879 with an empty HOME and build folder: 15 steps,
-  about 20 minutes (run ci_11).
+- CI (`.ci/run`) passed on a fresh clone of commit e851b4f with an empty HOME and build folder: 15 steps,
+  983 s (run ci_12).
 
 ## Size
 
