@@ -479,7 +479,8 @@ min), in one uninterrupted run. The checkout's tracked files did not change whil
 * Release 1.0.1: every stage's key equals that of the build folder of final_10. ``cmp`` against
   final_10's folder found synth.v, floorplan.odb, macros.odb, pins.odb, pdn.odb, scan.odb, place.odb,
   cts_tree.odb, cts.odb, droute.odb, eco.odb, reconnect.odb, final.odb, final.def, final.v and the
-  func view ``gnateater_func_slow.lib`` byte for byte equal. The GDS differs only in the date stamps of
+  func view ``gnateater_func_slow.lib`` byte for byte equal. The placement stage's intermediate
+  place_global.odb and place_repair.odb are not kept in final_10's folder; they equal clean_11's. The GDS differs only in the date stamps of
   its library and cell headers (a record-by-record comparison with those stamps set aside, 9,258,437
   records). groute.odb was 64 bytes shorter than clean_11's and final_10's: the DEF and the routing
   guides written from both databases were equal byte for byte, so the difference lies in data that
