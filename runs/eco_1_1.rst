@@ -417,8 +417,14 @@ Open
   ``make signoff`` from a clean checkout of commit e94e8ff and an empty build folder, ending in SIGNOFF
   PASS for both configurations.
 * The router's incremental routes inside the ECO's repair still write files with unreadable names into
-  the checkout's root (five in clean_12). They are not part of any result; the cause lies in the tool
-  and was not looked into.
+  the checkout's root (five in clean_12). They are not part of any result. A likely cause, read in the
+  router's public source and not tried on the installed build: the global router keeps the
+  ``-congestion_report_file`` argument as a pointer to the command's string rather than a copy, and
+  flow/eco1.tcl builds that name in each ``global_route`` call (for example
+  ``$reports/eco1_congestion_gr$round.rpt``), so the incremental routes that the repair runs afterwards
+  take whatever the freed memory holds as the file name; one of the five names is a net name. Naming
+  the report by a variable that outlives the call would be the fix to try; it changes flow/eco1.tcl and
+  so the ECO's stage key, and was not made in release 1.1.
 * Between clean rebuilds, the global-route checkpoint groute.odb is not always byte for byte the same
   (clean_12, below); every later database was. The cause was not looked into beyond what is written
   there.

@@ -75,7 +75,9 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
   every own script passed on both final netlists.
 - Open: the router's incremental routes in the ECO's repair write files with unreadable names into the
   checkout's root, and the global-route checkpoint is not always byte for byte the same between
-  rebuilds, though every later database is (runs/eco_1_1.rst). Neither was traced to its cause.
+  rebuilds, though every later database is (runs/eco_1_1.rst). The first likely comes from the router
+  keeping the report file's name as a pointer to a freed string; neither was traced to its cause on the
+  installed build.
 - CI (`.ci/run`) passed on a fresh clone of commit e851b4f with an empty HOME and build folder: 15 steps,
   983 s (run ci_12).
 
