@@ -35,19 +35,22 @@ ifndef GIVEN_DB
 # STAGE KEYS
 # A stage is redone when the content of its inputs changes, never for a date. Each key holds the hash
 # of a stage's own scripts and of the key before it.
+# A derivative can give a stage a script of its own (SCRIPT_macros = flow/g16_macros.tcl); every
+# other stage runs the released one.
+script = $(or $(SCRIPT_$(1)),flow/$(1).tcl)
 KEY_synth := $(DESIGN) $(RTL) flow/kit.tcl flow/synth.tcl flow/abc_delay.script
-KEY_floorplan := $(OUT)/synth.key $(COMMON) flow/floorplan.tcl
-KEY_macros := $(OUT)/floorplan.key $(COMMON) flow/macros.tcl
-KEY_pins := $(OUT)/macros.key $(COMMON) flow/pins.tcl
-KEY_pdn := $(OUT)/pins.key $(COMMON) flow/pdn.tcl
-KEY_scan := $(OUT)/pdn.key $(COMMON) $(CONSTRAINTS) flow/scan.tcl
-KEY_place := $(OUT)/scan.key $(COMMON) $(CONSTRAINTS) flow/place.tcl flow/scan_stitch.tcl
-KEY_cts := $(OUT)/place.key $(COMMON) $(CONSTRAINTS) flow/cts.tcl
-KEY_groute := $(OUT)/cts.key $(COMMON) $(CONSTRAINTS) flow/groute.tcl
-KEY_droute := $(OUT)/groute.key $(COMMON) $(CONSTRAINTS) flow/droute.tcl
-KEY_eco := $(OUT)/droute.key $(COMMON) $(CONSTRAINTS) flow/eco.tcl flow/extraction.tcl flow/extract.tcl flow/reroute.tcl
-KEY_reconnect := $(OUT)/eco.key $(COMMON) flow/reconnect.tcl flow/extraction.tcl flow/extract.tcl flow/reroute.tcl
-KEY_final := $(OUT)/reconnect.key $(COMMON) flow/final.tcl
+KEY_floorplan := $(OUT)/synth.key $(COMMON) $(call script,floorplan)
+KEY_macros := $(OUT)/floorplan.key $(COMMON) $(call script,macros)
+KEY_pins := $(OUT)/macros.key $(COMMON) $(call script,pins)
+KEY_pdn := $(OUT)/pins.key $(COMMON) $(call script,pdn)
+KEY_scan := $(OUT)/pdn.key $(COMMON) $(CONSTRAINTS) $(call script,scan)
+KEY_place := $(OUT)/scan.key $(COMMON) $(CONSTRAINTS) $(call script,place) flow/scan_stitch.tcl
+KEY_cts := $(OUT)/place.key $(COMMON) $(CONSTRAINTS) $(call script,cts)
+KEY_groute := $(OUT)/cts.key $(COMMON) $(CONSTRAINTS) $(call script,groute)
+KEY_droute := $(OUT)/groute.key $(COMMON) $(CONSTRAINTS) $(call script,droute)
+KEY_eco := $(OUT)/droute.key $(COMMON) $(CONSTRAINTS) $(call script,eco) flow/extraction.tcl flow/extract.tcl flow/reroute.tcl
+KEY_reconnect := $(OUT)/eco.key $(COMMON) $(call script,reconnect) flow/extraction.tcl flow/extract.tcl flow/reroute.tcl
+KEY_final := $(OUT)/reconnect.key $(COMMON) $(call script,final)
 
 $(OUT)/%.key: FORCE | $(OUT)/reports $(OUT)/logs
 	@flow/key $@ $(KEY_$*)
@@ -86,7 +89,7 @@ $(OUT)/reconnect.odb: $(OUT)/reconnect.key | $(OUT)/eco.odb
 $(OUT)/final.odb: $(OUT)/final.key | $(OUT)/reconnect.odb
 
 $(OUT)/%.odb:
-	$(OPENROAD) flow/$*.tcl > $(OUT)/logs/$*.log 2>&1 || (tail -20 $(OUT)/logs/$*.log; exit 1)
+	$(OPENROAD) $(call script,$*) > $(OUT)/logs/$*.log 2>&1 || (tail -20 $(OUT)/logs/$*.log; exit 1)
 
 synth: $(OUT)/synth.v
 floorplan macros pins pdn scan place cts groute droute eco reconnect final: %: $(OUT)/%.odb
@@ -396,4 +399,43 @@ eco1-own: eco1-views
 	POWER_DESIGN=$(ECO_DESIGN) $(ECO_MAKE) power POWER_STAGE=final POWER_FOLDER=build/power/eco1
 	$(MAKE) eco-saturation-netlist ECO_NETLIST=$(ECO_OUT)/synth.v
 	$(MAKE) eco-saturation-netlist ECO_NETLIST=$(ECO_OUT)/final.v
+endif
+
+# RELEASE 2.0: THE 16-GROUP DERIVATIVE
+# Revision 2 at GROUPS = 16, built as a design of its own beside the released ones. Its sources are the
+# released rtl/, tb/ and model/ with the revision 2 patches and the derivative's own, in a copy in its
+# build folder. The released stage scripts build it, except where a stage of the derivative has a
+# script of its own.
+G16_OUT := build/gnateater_g16
+G16_SRC := $(G16_OUT)/src
+G16_DESIGN := g16/design.json
+G16_PATCHES := $(ECO_PATCHES) g16/rtl.patch
+G16_THREADS ?= 7
+G16_SCRIPTS :=
+G16_MAKE = $(MAKE) DESIGN=$(G16_DESIGN) OUT=$(G16_OUT) THREADS=$(G16_THREADS) $(G16_SCRIPTS)
+
+.PHONY: g16-src g16-synth g16-place g16-gds
+
+ifndef GIVEN_DB
+$(G16_OUT)/src.key: FORCE
+	@mkdir -p $(G16_OUT)/reports $(G16_OUT)/logs
+	@flow/key $@ $(ECO_SOURCES) $(G16_PATCHES)
+
+$(G16_SRC)/applied: $(G16_OUT)/src.key
+	rm -rf $(G16_SRC)
+	mkdir -p $(G16_SRC)
+	cp -r rtl tb model $(G16_SRC)/
+	for patch in $(G16_PATCHES); do patch --quiet --batch -p1 -d $(G16_SRC) < $$patch || exit 1; done
+	touch $@
+
+g16-src: $(G16_SRC)/applied
+
+g16-synth: g16-src
+	$(G16_MAKE) synth
+
+g16-place: g16-src
+	$(G16_MAKE) place
+
+g16-gds: g16-src
+	$(G16_MAKE) gds
 endif
