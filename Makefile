@@ -251,12 +251,14 @@ picture-final: $(OUT)/final.odb
 	klayout -zz -r flow/picture_final.py -rd def=$(OUT)/final.def -rd png=$(OUT)/final.png > $(OUT)/logs/picture_final.log 2>&1
 
 # PATH EXCERPTS
-# The worst extracted setup and hold path of each mode in a sign-off run's reports, for the run records.
+# The worst extracted setup and hold path of each mode in a sign-off run's reports, whole with its clock
+# paths, for the run records.
 PATHS_RUN ?= build/signoff/gnateater
 PATHS_NAME ?= $(notdir $(PATHS_RUN))
 .PHONY: path-excerpts
 path-excerpts:
-	python3 flow/path_excerpts.py $(PATHS_RUN) $(PATHS_NAME) > runs/paths_$(PATHS_NAME).txt
+	python3 flow/path_excerpts.py $(PATHS_RUN) $(PATHS_NAME) > runs/.paths_$(PATHS_NAME).txt || { rm -f runs/.paths_$(PATHS_NAME).txt; exit 1; }
+	mv runs/.paths_$(PATHS_NAME).txt runs/paths_$(PATHS_NAME).txt
 
 # PIN MAP
 # The pin and supply tap tables of the integration notes, from a final database and the tap currents of a
@@ -438,4 +440,55 @@ g16-place: g16-src
 
 g16-gds: g16-src
 	$(G16_MAKE) gds
+
+# VIEWS AND SIGN-OFF
+# The derivative's sign-off run starts once its GDS stands, beside its views and own scripts. The
+# saturation bench runs on its resynthesized and its final netlist.
+.PHONY: g16-views g16-signoff g16-checks g16-own g16-picture
+g16-views: g16-gds
+	$(G16_MAKE) views
+
+g16-signoff: g16-gds
+	$(MAKE) -j2 g16-checks g16-own
+
+g16-checks: g16-gds
+	signoff run signoff/gnateater_g16.toml
+
+g16-own: g16-views
+	$(G16_MAKE) clock-report CLOCK_STAGE=final
+	XCHECK_ID=474E5402 $(G16_MAKE) check-scan scan-shift xcheck SCAN_STAGE=final
+	POWER_DESIGN=$(G16_DESIGN) $(G16_MAKE) power POWER_STAGE=final POWER_FOLDER=build/power/g16
+	tests/saturation/run.sh $(G16_OUT)/synth.v $(G16_OUT)/saturation_synth $(G16_SRC)
+	tests/saturation/run.sh $(G16_OUT)/final.v $(G16_OUT)/saturation_final $(G16_SRC)
+
+g16-picture: g16-gds
+	$(G16_MAKE) picture-final
 endif
+
+# CELLS BY UNIT
+# Revision 2 at 8 and 16 groups, each unit of the top kept as a module through mapping, with scan
+# counted on each size's placed database.
+UNIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+define unit_cells
+	mkdir -p build/units/$(1)/reports
+	FLOW_DESIGN=$(2) FLOW_OUT=build/units/$(1) $(YOSYS) -c flow/unit_synth.tcl > build/units/$(1)/synth.log 2>&1
+	UNIT_DB=$(3)/place.odb UNIT_LIST=build/units/$(1)/placed.txt $(OPENROAD) flow/unit_placed.tcl \
+	  > build/units/$(1)/placed.log 2>&1
+	python3 flow/unit_cells.py --netlist build/units/$(1)/units.v --placed build/units/$(1)/placed.txt \
+	  --liberty $(UNIT_LIBERTY) --out build/units/$(1)/units.tsv
+endef
+
+.PHONY: units units-bad
+units: $(ECO_SRC)/applied $(G16_SRC)/applied
+	$(call unit_cells,g8,$(ECO_DESIGN),$(OUT))
+	$(call unit_cells,g16,$(G16_DESIGN),$(G16_OUT))
+
+# A cell under an instance that is no unit of the top must stop the count.
+units-bad:
+	mkdir -p build/units/bad
+	! python3 flow/unit_cells.py --netlist tests/cases/unit_cells_spare.v --liberty $(UNIT_LIBERTY) \
+	  --out build/units/bad/spare.tsv 2> build/units/bad/spare.log
+	grep -q '1 of 2 cells match no unit' build/units/bad/spare.log

@@ -87,6 +87,9 @@ SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only 
 ``sram_1p_512x64``, ``sram_2p_1024x32``, ``sram_2p_256x32``, ``clock_gate``, ``sync_bit`` and
 ``reset_sync``.
 
+Number of groups
+----------------
+
 The number of groups is the parameter ``GROUPS``, 8 to 16 groups of 16 queues, with 16 planned and 8 to 16
 accepted. It was set once, at the first synthesis of the flow (commit 213827e, slow Liberty), to the value
 whose cell count came nearest to the estimate of 31,000 cells.
@@ -106,8 +109,184 @@ whose cell count came nearest to the estimate of 31,000 cells.
      - 36,412
 
 Both counts exceed the estimate, so ``GROUPS`` is 8 and ``QUEUES`` is 128. The queue tables keep their 256
-words, and the queue numbers 128 to 255 are dropped at ingress. The RTL has grown since, to 39,871 cells in
-the synthesis of run place_9 (commit bf5ae09).
+words, and the queue numbers 128 to 255 are dropped at ingress. The RTL has grown since, to 41,025 cells
+after synthesis in revision 1 (run signoff_h) and 41,124 in revision 2 (run so_eco1_rec).
+
+Cells by unit
+-------------
+
+The table gives revision 2's cells by unit at 8 and 16 groups (runs units_g8 and units_g16). The flat
+synthesis maps the whole block in one ABC run, so its gates carry no unit name. The figures therefore come
+from the released synthesis script run with each instance of the top kept as a module through mapping
+(flow/unit_synth.tcl), and the cells of its flattened netlist are summed by instance name
+(flow/unit_cells.py). Flops keep their names in both syntheses, and their counts agree unit by unit. The
+kept boundaries stop constant propagation and logic sharing between units, which moves the total by -329
+cells at 8 groups and +297 at 16 against the flat synthesis of the same sources.
+
+Scan is added after synthesis, so it is counted on the placed databases: release 1.0's placement (run
+place_15, whose chains release 1.1 keeps) and the first placement at 16 groups (``make g16-place``). Every
+flop except the TAP's 192 on ``tck`` is swapped for its scan twin, which adds 14.5 um2 and no cell. Each
+lockup latch is placed with a tie cell of its own. Registers are flops and latches, and areas are the slow
+Liberty's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - unit
+     - cells (8)
+     - registers (8)
+     - um2 (8)
+     - cells (16)
+     - registers (16)
+     - um2 (16)
+   * - ``ingress``
+     - 4,051
+     - 747
+     - 66,017
+     - 4,264
+     - 746
+     - 67,111
+   * - ``buffer``
+     - 1,616
+     - 131
+     - 19,814
+     - 1,618
+     - 131
+     - 19,807
+   * - ``queue``
+     - 2,458
+     - 384
+     - 36,821
+     - 3,806
+     - 640
+     - 58,770
+   * - ``sched``
+     - 7,558
+     - 787
+     - 96,995
+     - 13,376
+     - 1,411
+     - 172,759
+   * - ``port_shaper``
+     - 2,053
+     - 472
+     - 36,168
+     - 2,052
+     - 472
+     - 36,161
+   * - ``egress``
+     - 18,084
+     - 3,878
+     - 317,226
+     - 18,031
+     - 3,878
+     - 316,537
+   * - ``csr``
+     - 1,708
+     - 362
+     - 29,690
+     - 1,730
+     - 362
+     - 29,929
+   * - ``tap``
+     - 693
+     - 162
+     - 12,618
+     - 693
+     - 162
+     - 12,618
+   * - ``mbist``, sequencer and 12 collars
+     - 1,655
+     - 264
+     - 27,142
+     - 1,655
+     - 264
+     - 27,142
+   * - SRAM wrappers, read capture flops
+     - 784
+     - 768
+     - 37,798
+     - 784
+     - 768
+     - 37,798
+   * - synchronizers and reset synchronizers
+     - 51
+     - 44
+     - 2,253
+     - 51
+     - 44
+     - 2,253
+   * - clock gates
+     - 32
+     - 0
+     - 987
+     - 48
+     - 0
+     - 1,481
+   * - top level, read-data OR, ties, buffers
+     - 52
+     - 0
+     - 615
+     - 52
+     - 0
+     - 615
+   * - **after synthesis**
+     - **40,795**
+     - **7,999**
+     - **684,144**
+     - **48,160**
+     - **8,878**
+     - **782,981**
+   * - scan twins of 7,807 and 8,686 flops
+     - 0
+     - 0
+     - 113,320
+     - 0
+     - 0
+     - 126,079
+   * - lockup latches and their tie cells
+     - 318
+     - 159
+     - 5,770
+     - 198
+     - 99
+     - 3,593
+   * - **with scan**
+     - **41,113**
+     - **8,158**
+     - **803,234**
+     - **48,358**
+     - **8,977**
+     - **912,653**
+   * - flat synthesis of the same sources
+     - 41,124
+     - 7,999
+     - 682,115
+     - 47,863
+     - 8,878
+     - 779,772
+   * - SRAM macros, in no sum above
+     - 12
+     -
+     - 1,753,786
+     - 12
+     -
+     - 1,753,786
+
+The requirements estimate about 31,000 cells and 12 SRAMs for the block at 16 groups. The flat synthesis of
+revision 2 at 16 groups gives 47,863 cells (``make g16-synth``), 1.54 times that, and scan adds 198. Our
+floorplan estimate split the 31,000 into about 5,000 scan flops and 26,000 other cells. The synthesis has
+8,878 flops and 38,985 other cells.
+
+* The egress is the largest unit at either size. Both of its channel FIFOs are flops, and their 48 words
+  of 64 bits are 3,072 of its 3,878 flops.
+* The scheduler is the second largest, and it carries most of the cost of the groups. Going from 8 to 16
+  groups adds 7,365 cells here and 6,739 in the flat syntheses. The scheduler takes 5,818 of them, the queue
+  manager 1,348 and the ingress 213.
+* Test takes 2,546 cells at 16 groups: the TAP 693, the BIST 1,655, and the lockup latches with their ties
+  198. The scan twins add 126,079 um2 without adding a cell.
+* Clock gates and synchronizers are 99 cells at 16 groups.
 
 Memories
 ========

@@ -1,10 +1,3 @@
-"""Short excerpts of a sign-off run's worst extracted paths: for each mode, the path of least setup slack
-at the slow corner and of least hold slack at the fast corner, from the run's timing reports
-(timing/MODE/CORNER/setup.rpt and hold.rpt). Each excerpt keeps the path's start and end, its group,
-the launch clock's arrival at the start, the data required and arrival times and the slack.
-
-    python3 flow/path_excerpts.py build/signoff/NAME RUN > runs/paths_RUN.txt   (make path-excerpts)
-"""
 import re
 import sys
 from pathlib import Path
@@ -13,45 +6,83 @@ if len(sys.argv) != 3:
     sys.exit("usage: path_excerpts.py SIGNOFF_FOLDER RUN_NAME")
 folder, run = Path(sys.argv[1]), sys.argv[2]
 MODES = ("func", "shift", "capture", "mbist")
-CHECKS = (("setup", "slow_1p08V_125C"), ("hold", "fast_1p32V_m40C"))
+CHECKS = (("setup", "max"), ("hold", "min"))
+CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
+FIELDS = re.compile(r"^Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description$", re.M)
+
+
+def fail(message):
+    sys.exit(f"path_excerpts: {message}")
 
 
 def paths(report):
     text = report.read_text()
-    blocks = re.split(r"\n(?=Startpoint: )", text)
     found = []
-    for block in blocks:
+    for block in re.split(r"\n(?=Startpoint: )", text):
         if not block.startswith("Startpoint: "):
             continue
-        slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        block = block.rstrip()
+        slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)$", block, re.M)
         if not slack:
-            sys.exit(f"path_excerpts: a path in {report} has no slack line")
+            fail(f"a path in {report} has no slack line")
         found.append((float(slack.group(1)), block))
     if not found:
-        sys.exit(f"path_excerpts: no path in {report}")
+        fail(f"no path in {report}")
     return found
 
 
-def excerpt(block):
-    lines = block.splitlines()
-    keep = []
-    for index, line in enumerate(lines):
-        if re.match(r"(Startpoint|Endpoint|Path Group|Path Type):", line) or line.startswith("            ("):
-            keep.append(line)
-    arrivals = [line for line in lines if re.search(r"/(CLK|GATE_N|GATE|A_CLK|B_CLK|A_BIST_CLK|B_BIST_CLK)\b", line)
-                and not re.search(r"/(Q|Q_N|Y|X)\b", line)]
-    keep += [line.rstrip() for line in arrivals[:1]]
-    keep += [line.rstrip() for line in lines if re.search(r"data (arrival|required) time$", line)][-2:]
-    keep += [line.rstrip() for line in lines if "slack (" in line]
-    return "\n".join(keep)
+# A path printed without its clock network or fields is refused
+def whole(block, report, kind):
+    missing = []
+    if not re.search(rf"^Path Type: {kind}$", block, re.M):
+        missing.append(f"path type {kind}")
+    if not FIELDS.search(block):
+        missing.append("fanout, cap, slew and delay columns")
+    for label in ("data arrival time", "data required time"):
+        if len(re.findall(rf"^\s+-?\d+\.\d+\s+{label}$", block, re.M)) < 2:
+            missing.append(label)
+    if not re.search(r"^\s+\S+\s+\S+\s+clock \S+ \((rise|fall) edge\)$", block, re.M):
+        missing.append("clock edge")
+    if missing:
+        start = block.splitlines()[0]
+        fail(f"the worst path in {report} ({start}) lacks: {', '.join(missing)}")
 
 
-print(f"Worst extracted paths of sign-off run {run} ({folder}), written by flow/path_excerpts.py")
+# UNITS
+script = folder / "timing" / MODES[0] / CORNERS[0] / "sta.tcl"
+units = re.search(r"set_cmd_units -time (\S+) -capacitance (\S+)", script.read_text() if script.exists() else "")
+if not units:
+    fail(f"no set_cmd_units line in {script}")
+
+# WORST PATH OF EACH MODE AND CHECK
+lines = [
+    f"Worst extracted paths of sign-off run {run}, written by flow/path_excerpts.py from the run's",
+    "timing reports. Each is the path of least slack over every corner of its mode and check, as sign-off",
+    "reported it (format full_clock_expanded, fields fanout, cap and slew), with time in",
+    f"{units.group(1)} and capacitance in {units.group(2)}.",
+]
+shown = {}
 for mode in MODES:
-    for check, corner in CHECKS:
-        report = folder / "timing" / mode / corner / f"{check}.rpt"
-        if not report.exists():
-            sys.exit(f"path_excerpts: {report} is missing")
-        slack, block = min(paths(report), key=lambda entry: entry[0])
-        print(f"\n== {mode}, {check}, {corner}: {slack:+.4f} ns")
-        print(excerpt(block))
+    corners = sorted(path for path in (folder / "timing" / mode).glob("*") if path.is_dir())
+    for name in CORNERS:
+        if name not in [corner.name for corner in corners]:
+            fail(f"{folder / 'timing' / mode / name} is missing")
+    for check, kind in CHECKS:
+        worst = None
+        for corner in corners:
+            report = corner / f"{check}.rpt"
+            if not report.exists():
+                fail(f"{report} is missing")
+            slack, block = min(paths(report), key=lambda entry: entry[0])
+            if worst is None or slack < worst[0]:
+                worst = (slack, block, corner.name, report)
+        slack, block, corner, report = worst
+        whole(block, report, kind)
+        lines += ["", f"== {mode}, {check}, {corner}: {slack:+.4f} ns"]
+        if block in shown:
+            lines.append(f"The same path as {shown[block]}.")
+            continue
+        shown[block] = f"{mode}, {check}, {corner}"
+        lines += ["", block]
+
+print("\n".join(lines))
