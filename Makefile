@@ -35,9 +35,9 @@ ifndef GIVEN_DB
 # STAGE KEYS
 # A stage is redone when the content of its inputs changes, never for a date. Each key holds the hash
 # of a stage's own scripts and of the key before it.
-# A derivative can give a stage a script of its own (SCRIPT_macros = flow/g16_macros.tcl); every
-# other stage runs the released one.
-script = $(or $(SCRIPT_$(1)),flow/$(1).tcl)
+# A derivative can give a stage a script of its own (SCRIPT_groute = flow/g16_groute.tcl), with the
+# scripts that it sources (SOURCES_groute); every other stage runs the released one.
+script = $(or $(SCRIPT_$(1)),flow/$(1).tcl) $(SOURCES_$(1))
 KEY_synth := $(DESIGN) $(RTL) flow/kit.tcl flow/synth.tcl flow/abc_delay.script
 KEY_floorplan := $(OUT)/synth.key $(COMMON) $(call script,floorplan)
 KEY_macros := $(OUT)/floorplan.key $(COMMON) $(call script,macros)
@@ -89,7 +89,7 @@ $(OUT)/reconnect.odb: $(OUT)/reconnect.key | $(OUT)/eco.odb
 $(OUT)/final.odb: $(OUT)/final.key | $(OUT)/reconnect.odb
 
 $(OUT)/%.odb:
-	$(OPENROAD) $(call script,$*) > $(OUT)/logs/$*.log 2>&1 || (tail -20 $(OUT)/logs/$*.log; exit 1)
+	$(OPENROAD) $(firstword $(call script,$*)) > $(OUT)/logs/$*.log 2>&1 || (tail -20 $(OUT)/logs/$*.log; exit 1)
 
 synth: $(OUT)/synth.v
 floorplan macros pins pdn scan place cts groute droute eco reconnect final: %: $(OUT)/%.odb
@@ -142,14 +142,16 @@ correlate:
 
 # SIGN-OFF
 # The whole rebuild from a clean checkout, the command and the project's own scripts, for the released
-# design and for the ECO of release 1.1. Once the released final database stands, its checks and the
-# ECO's stage and checks run side by side, two jobs at a time, each sign-off run with its own folder.
-# Every stage keeps its own thread count, so the databases are the same as in a serial run. The clock
-# figures are read on the final database.
+# design, for the ECO of release 1.1 and for the 16-group derivative of release 2.0. The derivative's
+# flow runs beside the released one from the start, at its own thread count (G16_THREADS, 7 of the 15
+# cores beside the released flow's 8). Once the released final database stands, its checks and the
+# ECO's stage and checks run side by side, each sign-off run with its own folder. Every stage keeps its
+# own thread count, so the databases are the same as in a serial run. The clock figures are read on
+# the final database.
 # Each configuration's sign-off run starts once its GDS stands, beside the views and own scripts.
 .PHONY: signoff-release release-checks release-own
 signoff:
-	$(MAKE) -j2 signoff-release eco1-signoff
+	$(MAKE) -j3 signoff-release eco1-signoff g16-signoff
 
 signoff-release: gds
 	$(MAKE) -j2 release-checks release-own
@@ -268,9 +270,10 @@ PIN_MAP_DB ?= $(OUT)/final.odb
 PIN_MAP_RUN ?= final_10
 PIN_MAP_IR ?= build/signoff/gnateater/ir
 PIN_MAP_IR_RUN ?= record_101
+PIN_MAP_OUT ?= doc/pin_map.rst
 pin-map: | $(OUT)/logs
 	PIN_MAP_DB=$(PIN_MAP_DB) PIN_MAP_RUN=$(PIN_MAP_RUN) PIN_MAP_IR=$(PIN_MAP_IR) PIN_MAP_IR_RUN=$(PIN_MAP_IR_RUN) \
-	  PIN_MAP_OUT=doc/pin_map.rst openroad -threads 2 -exit -no_init flow/pin_map.tcl > $(OUT)/logs/pin_map.log 2>&1 \
+	  PIN_MAP_OUT=$(PIN_MAP_OUT) openroad -threads 2 -exit -no_init flow/pin_map.tcl > $(OUT)/logs/pin_map.log 2>&1 \
 	  || { tail -8 $(OUT)/logs/pin_map.log; exit 1; }
 	@tail -3 $(OUT)/logs/pin_map.log
 
@@ -407,13 +410,16 @@ endif
 # Revision 2 at GROUPS = 16, built as a design of its own beside the released ones. Its sources are the
 # released rtl/, tb/ and model/ with the revision 2 patches and the derivative's own, in a copy in its
 # build folder. The released stage scripts build it, except where a stage of the derivative has a
-# script of its own.
+# script of its own. Its routing stages hold every congestion report's name for the whole session
+# (flow/route_report_names.tcl), since the installed router writes each report later, under a name that
+# the released scripts' calls have freed by then.
 G16_OUT := build/gnateater_g16
 G16_SRC := $(G16_OUT)/src
 G16_DESIGN := g16/design.json
 G16_PATCHES := $(ECO_PATCHES) g16/rtl.patch
 G16_THREADS ?= 7
-G16_SCRIPTS :=
+G16_SCRIPTS := SCRIPT_groute=flow/g16_groute.tcl SOURCES_groute=flow/route_report_names.tcl \
+  SCRIPT_eco=flow/g16_eco.tcl SOURCES_eco="flow/route_report_names.tcl flow/eco.tcl"
 G16_MAKE = $(MAKE) DESIGN=$(G16_DESIGN) OUT=$(G16_OUT) THREADS=$(G16_THREADS) $(G16_SCRIPTS)
 
 .PHONY: g16-src g16-synth g16-place g16-gds

@@ -3,19 +3,20 @@ Gnateater-TM interface
 =======================
 
 Gnateater-TM sits between the modem's Ethernet switch and its radio framer. Frames enter on a 64-bit
-AXI4-Stream, are stored as 32-byte cells in a 1,024-cell buffer and linked into one of 128 queues, and
-leave on a second 64-bit AXI4-Stream under a two-level scheduler, per-group token buckets, a port shaper
-driven by the radio's ACM profile, and IEEE 802.3br frame preemption. This note gives everything that can
-be seen at the block's ports and registers. The specification describes how the block does it.
+AXI4-Stream, are stored as 32-byte cells in a 1,024-cell buffer and linked into one of 128 queues (256 in
+release 2.0), and leave on a second 64-bit AXI4-Stream under a two-level scheduler, per-group token buckets, a
+port shaper driven by the radio's ACM profile, and IEEE 802.3br frame preemption. This note gives everything
+that can be seen at the block's ports and registers. The specification describes how the block does it.
 
 Two revisions exist. Revision 1 is release 1.0, and revision 2 is release 1.1, built from it as an ECO.
 They differ only in the ``ID`` value and in what a drop counter does at its top, and both are stated
-where they differ. ``ID`` tells them apart.
+where they differ. ``ID`` tells them apart. Release 2.0 is revision 2 at 16 groups, a derivative design
+with the same ports, and `Release 2.0 at 16 groups`_ gives what it changes.
 
-We write ``QUEUES`` for the number of queues, which is 16 times the sizing parameter ``GROUPS``. ``GROUPS``
-is 8 in this design, so ``QUEUES`` is 128 and queue numbers 128 to 255 are dropped at ingress. Queue ``q``
-belongs to group ``q[7:4]`` and has index ``q[3:0]`` within it. ``MAX_FRAME`` is
-9,216 bytes, FCS included.
+We write ``QUEUES`` for the number of queues, which is 16 times the sizing parameter ``GROUPS``. ``GROUPS`` is
+8 in releases 1.0 and 1.1, so ``QUEUES`` is 128 and queue numbers 128 to 255 are dropped at ingress. In
+release 2.0 ``GROUPS`` is 16 and ``QUEUES`` is 256. Queue ``q`` belongs to group ``q[7:4]`` and has index
+``q[3:0]`` within it. ``MAX_FRAME`` is 9,216 bytes, FCS included.
 
 Clocks
 ======
@@ -756,3 +757,54 @@ seen, but nothing is lost, torn or counted twice.
      - ``s_axis_tready`` falls and stays low. A beat already presented on ``m_axis_*`` is held until it is
        transferred, and then the egress sends nothing more. Frames in progress on either stream are left
        unfinished and every stored frame is lost. The block returns to traffic only through ``rst_n``.
+
+Release 2.0 at 16 groups
+========================
+
+Release 2.0 is revision 2 built with ``GROUPS`` = 16, so every rule of this note holds for it with
+``QUEUES`` = 256. Its ports, clocks, resets, TAP and BIST are those of the other releases. Against release
+1.1, which is revision 2 at 8 groups, it differs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.1 (8 groups)
+     - release 2.0 (16 groups)
+   * - ``GROUPS``, ``QUEUES``
+     - 8, 128
+     - 16, 256
+   * - frames to queues 128 to 255
+     - dropped and counted by ``DROP_QUEUE``
+     - judged by the other three admission checks, as for any queue
+   * - ``DROP_QUEUE``
+     - counts frames to queues 128 to 255
+     - reads 0, because every queue number exists
+   * - ``GROUP_RATE[g]`` and ``GROUP_BURST[g]`` of groups 8 to 15 (0x0110 to 0x011F)
+     - read 0 and ignore writes
+     - registers of those groups, with reset values 0xFFFF and 0x4000
+   * - ``GROUP_BUCKET[g]`` of groups 8 to 15 (0x0188 to 0x018F)
+     - read 0
+     - bucket levels of those groups
+   * - queue registers of queues 128 to 255 (0x1200 to 0x13FF)
+     - read 0 and ignore writes
+     - ``QUEUE_CLASS``, ``QUEUE_QUANTUM``, ``QUEUE_LIMIT`` and ``QUEUE_LENGTH`` of those queues, with the
+       reset values of the map
+   * - round robin over groups
+     - groups 0 to 7
+     - groups 0 to 15
+   * - ``ID``
+     - 0x474E5402
+     - 0x474E5402
+
+Each bucket is still refilled once every 256 cycles, so ``GROUP_RATE`` keeps its unit. The initialization
+pass writes all 256 words of each table at either size, so it takes as long. The scan chains are longer,
+and the test description that goes with the netlist gives them.
+
+``ID`` is the same, so software finds the number of groups from the group registers. After a core reset,
+and before any ``GROUP_RATE`` is written, ``GROUP_RATE[g]`` reads 0xFFFF for every group that exists and 0
+for one that does not. ``GROUPS`` is therefore one more than the highest g whose ``GROUP_RATE[g]`` reads
+non-zero, and a read of ``GROUP_RATE[8]`` (0x0110) alone tells the two sizes apart. The testbench finds the
+size this way at the start of every run. Outside BIST the same answer can be had at any time from
+``QUEUE_QUANTUM[128]`` (0x1201), which reads at least 9,216 when queue 128 exists and 0 when it does not.

@@ -9,9 +9,10 @@ under strict priority for express traffic, deficit round robin in each group of 
 shaper per group, a port shaper driven by the radio's ACM profile, and IEEE 802.3br frame preemption.
 
 The block is one flat design in IHP SG13G2 at 100 MHz at the slow corner (1.08 V, 125 C), with 12 SRAM
-macros and 39,871 cells after synthesis (run place_9, commit bf5ae09) against an estimate of 31,000. What the
-block shows at its ports and registers is given in the interface note (Gnateater-TM interface), and this
-specification does not repeat it.
+macros and 39,871 cells after synthesis (run place_9, commit bf5ae09) against an estimate of 31,000.
+Release 2.0 is the same design at 16 groups and 256 queues, built as a derivative of its own
+(16-group derivative). What the block shows at its ports and registers is given in the interface note
+(Gnateater-TM interface), and this specification does not repeat it.
 
 Slot and data path
 ==================
@@ -91,8 +92,8 @@ Number of groups
 ----------------
 
 The number of groups is the parameter ``GROUPS``, 8 to 16 groups of 16 queues, with 16 planned and 8 to 16
-accepted. It was set once, at the first synthesis of the flow (commit 213827e, slow Liberty), to the value
-whose cell count came nearest to the estimate of 31,000 cells.
+accepted. For releases 1.0 and 1.1 it was set once, at the first synthesis of the flow (commit 213827e, slow
+Liberty), to the value whose cell count came nearest to the estimate of 31,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +113,10 @@ Both counts exceed the estimate, so ``GROUPS`` is 8 and ``QUEUES`` is 128. The q
 words, and the queue numbers 128 to 255 are dropped at ingress. The RTL has grown since, to 41,025 cells
 after synthesis in revision 1 (run signoff_h) and 41,124 in revision 2 (run so_eco1_rec).
 
+Release 2.0 builds revision 2 at the planned ``GROUPS`` = 16, at which every queue number exists, as a
+derivative with its own outline and sign-off beside the released designs. Its floorplan, clock tree and
+grid are derived in the section 16-group derivative.
+
 Cells by unit
 -------------
 
@@ -124,10 +129,10 @@ kept boundaries stop constant propagation and logic sharing between units, which
 cells at 8 groups and +297 at 16 against the flat synthesis of the same sources.
 
 Scan is added after synthesis, so it is counted on the placed databases: release 1.0's placement (run
-place_15, whose chains release 1.1 keeps) and the first placement at 16 groups (``make g16-place``). Every
-flop except the TAP's 192 on ``tck`` is swapped for its scan twin, which adds 14.5 um2 and no cell. Each
-lockup latch is placed with a tie cell of its own. Registers are flops and latches, and areas are the slow
-Liberty's.
+place_15, whose chains release 1.1 keeps) and the first placement at 16 groups (run g16_a,
+``make g16-place``). Every flop except the TAP's 192 on ``tck`` is swapped for its scan twin, which adds
+14.5 um2 and no cell. Each lockup latch is placed with a tie cell of its own. Registers are flops and
+latches, and areas are the slow Liberty's.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +280,9 @@ Liberty's.
      - 1,753,786
 
 The requirements estimate about 31,000 cells and 12 SRAMs for the block at 16 groups. The flat synthesis of
-revision 2 at 16 groups gives 47,863 cells (``make g16-synth``), 1.54 times that, and scan adds 198. Our
-floorplan estimate split the 31,000 into about 5,000 scan flops and 26,000 other cells. The synthesis has
-8,878 flops and 38,985 other cells.
+revision 2 at 16 groups gives 47,863 cells (run g16_a, ``make g16-synth``), 1.54 times that, and scan adds
+198. Our floorplan estimate split the 31,000 into about 5,000 scan flops and 26,000 other cells. The synthesis
+has 8,878 flops and 38,985 other cells.
 
 * The egress is the largest unit at either size. Both of its channel FIFOs are flops, and their 48 words
   of 64 bits are 3,072 of its 3,878 flops.
@@ -1795,3 +1800,243 @@ its layer and via values from a fit to the extraction of our own routed design (
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one as the sign-off SPEF is. On that
 netlist the fitted estimate reads setup 0.28 ns and hold 0.02 ns worse than extraction, so the global
 route margins of 0.03 ns for setup and hold are kept and the ECO on extracted wires fixes what remains.
+
+16-group derivative
+===================
+
+Release 2.0 is revision 2 built with ``GROUPS`` = 16 and ``QUEUES`` = 256, the size that the requirements
+plan. Its RTL is revision 2 with only ``GROUPS`` changed at the top, so the units, memories, slot
+schedule, ports and registers are those of the sections above, and the interface note gives what software
+sees differently. It is built beside the released designs, in a build folder of its own, by the released
+stage scripts (``make g16-src``, ``make g16-synth``, ``make g16-place``, ``make g16-gds``). Only its global
+route and ECO stages have scripts of their own. They run the released ones and hold every congestion
+report's name for the whole session, because the installed router writes each report later, under a name
+that the released scripts' calls have freed by then.
+
+The stage scripts size the outline from the synthesized netlist and find the macros, pins and clock
+regions by query, so the same rules give the derivative a floorplan of its own. Below we derive it again
+and compare it with the first build, run g16_a, which covers synthesis, placement and the clock tree.
+Placement is timed with ideal clocks and the tree with placement estimates for its wires. The release's
+figures are those of its placement (run place_15, which release 1.0.1 keeps) and its clock tree (cts_9).
+
+Outline at 16 groups
+--------------------
+
+The floorplan script counts every flop at the area of its scan twin, adds 17.5% for the clock tree and
+repair, adds the macros and divides by 0.52. The 3:2 rectangle of that area sets the height, which is
+rounded to a step of ten rows (37.8 um), and the width is 1.5 times the height on the site grid. The margins
+are those of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - release 1.0.1 (place_15)
+     - derivative (g16_a)
+   * - cells after synthesis, macros left out
+     - 41,025
+     - 47,863
+   * - cell area by LEF size
+     - 682,029 um2
+     - 779,893 um2
+   * - added by every flop at its scan twin's area
+     - 116,107 um2
+     - 128,866 um2
+   * - placed estimate, with 17.5% for tree and repair
+     - 937,810 um2
+     - 1,067,791 um2
+   * - macros by LEF size
+     - 1,753,786 um2
+     - 1,753,786 um2
+   * - core area needed at 52%
+     - 5.18 mm2
+     - 5.43 mm2
+   * - height of the 3:2 rectangle, in steps of ten rows
+     - 1,857.6 um, 49.1 steps, so 49
+     - 1,901.9 um, 50.3 steps, so 50
+   * - core
+     - 2,778.24 x 1,852.20 um
+     - 2,834.88 x 1,890.00 um
+   * - die, 10.08 um added west and east and 11.34 um north and south
+     - 2,798.40 x 1,874.88 um
+     - 2,855.04 x 1,912.68 um
+   * - placed cells and utilization with the macros
+     - 57,544, 0.522
+     - 67,003, 0.526
+
+The height rounds down, so the estimate fills 52.7% of the core, and placement reads 0.526. The outline is
+2.0% longer on each side than the release's, with 5.36 mm2 of core against 5.15 mm2. The core grew by
+212,067 um2 and the placed cells by 133,502 um2. The die is 5.46 mm2, within the 5,470,000 um2 that the
+derivative's sign-off configuration allows.
+
+Floorplan at 16 groups
+----------------------
+
+The twelve memories are the same macros with the same jobs, and the number of groups changes no word, bank
+or table depth. The bank traffic is one word in and one word out per cycle at any size. We therefore keep
+the release's arrangement, and the macro script places it from the new outline by the same rules:
+
+* The bank block keeps its 1,609 x 983 um, its two channels of 100 and 110 um and its 40 um seam, centred
+  against the north edge.
+* The control row keeps its 2,091 um of macros and its height of 385 um, centred under the bank block with
+  the head RAM stacked on the tail RAM.
+* A third of the height between the control row and the bank block goes to the strip south of the row,
+  now 174 um against 161 um. The band between the link RAM and the bank block is 348 um tall against
+  321 um, and each side column is 613 um wide against 585 um.
+* The west and east pins keep their order and move north with the bank block by 37.8 um. The south pins
+  keep their places.
+
+The cells that the groups add are per-group and per-queue state in the scheduler and the queue manager
+(Cells by unit). From 8 to 16 groups the scheduler grows from 787 to 1,411 registers. Its group buckets
+go from 200 to 400 flops, the rate and burst registers from 256 to 512, the DRR pointers ``current`` from
+32 to 64 with twice the turn bits, and the channel bit of each queue from 128 to 256. The queue manager
+doubles its eligibility and class flops, from 256 to 512. The pick now searches 16 groups of 16 queues.
+These units belong in the band between the control row and the bank block. The pick drives the addresses
+of the head, tail and deficit RAMs in P0, and the queue manager reads and writes the head and tail words.
+The band is also where the larger outline adds room.
+
+Placement at 16 groups
+----------------------
+
+Placement (g16_a) has 67,003 cells at 0.526 utilization, and its worst setup slack with ideal clocks is
+-0.069 ns (TNS -0.202 ns), against -0.033 ns in place_15. The worst paths are the scheduler's pick. They
+start at ``u_sched.express_queue``, the queue of the express frame in progress, whose decode masks that
+queue out of the preemptable requests. They pass through the 16 DRR searches and the search over groups,
+and end at ``u_queue.deq_queue`` (-0.069 ns), at the address pins of the deficit RAM (-0.059 ns) and of
+the head and tail RAMs, and at the DRR pointers ``u_sched.current`` (-0.014 ns).
+
+The other paths near the top are the bucket refill from ``u_sched.refill_count`` to ``refill_sum``, which
+selects one of 16 buckets and rates, and the ingress admission from ``u_ingress.admit_queue`` to
+``drop_nobuf_inc`` (-0.050 ns). Of the 300 worst ``clk`` paths, 105 lie inside ``u_sched``. In place_15 the
+worst path ran from the queue manager's head word (``u_queue.w1_word``) to the scheduler's turn bits.
+
+The flop positions below were read from both placed databases with OpenROAD (lower left corners, x and y
+in um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - registers
+     - flops (16 / 8 groups)
+     - g16_a
+     - place_15
+   * - pick: ``express_queue``, ``preempt_queue``, ``picked_queue``
+     - 24 / 24
+     - x 909 to 1,021, y 609 to 722
+     - x 1,104 to 1,250, y 612 to 673
+   * - DRR pointers ``current``
+     - 64 / 32
+     - x 1,114 to 1,419, y 669 to 854
+     - x 1,258 to 1,377, y 680 to 805
+   * - group buckets
+     - 400 / 200
+     - mean 2,005, 536
+     - mean 1,981, 480
+   * - group rate and burst registers
+     - 512 / 256
+     - x 1,401 to 2,118, y 11 to 166
+     - x 1,376 to 1,908, y 53 to 155
+   * - ``u_queue.deq_queue``
+     - 8 / 8
+     - x 482 to 556, y 635 to 714
+     - x 1,008 to 1,092, y 624 to 643
+   * - every flop of ``u_queue``
+     - 640 / 384
+     - mean 565, 747
+     - mean 841, 683
+   * - every flop of ``u_egress``
+     - 3,878 / 3,878
+     - mean 2,391, 1,031
+     - mean 2,301, 950
+
+The arrangement is the release's. The pick and the DRR pointers sit in the band north of the head RAM and
+the east end of the link RAM, the buckets north of the deficit RAM, and the rate and burst registers in the
+strip south of the control row, east of the register unit. The egress fills the east column and the east
+part of the band. Only the queue manager has moved, west to the band north of the link RAM. Its dequeue
+registers ``deq_queue`` now lie about 450 um west of the pick, where in place_15 they sat 120 um from it,
+and the worst path runs between the two.
+
+Scan at 16 groups
+-----------------
+
+Scan stitching (g16_a) gives 16 chains of 542 or 543 flops, 8,686 scan flops with the TAP's 192 flops left
+out, 99 lockup latches and a longest hop of 234.5 um, within the specification's 250 um. The release has
+chains of 487 or 488 flops and 159 lockup latches, with a longest hop of 222.3 um at placement. The stitcher
+lowers its penalty for leaving a clock branch until the longest hop is within 240 um. At 16 groups the first
+value, 150 um, already met it, where the release needed 100 um, so the chains keep closer to the clock
+branches and need fewer lockup latches.
+
+Clock tree at 16 groups
+-----------------------
+
+The tree is built by the released script, so it has the structure of the section Clock tree. The trunk
+runs north from ``clk`` at the south-west corner to the middle of the band between the control row and the
+bank block, east along the band to the seam, and north to the root 20 um south of the bank block. The
+band's middle and the seam both move with the outline, so the trunk is 2,296 um long against 2,229 um. It
+keeps its six ``sg13g2_buf_16``, one at the pin and five spaced 459 um apart (446 um in the release). The
+root feeds the same seven regions.
+
+The specification's limits are 3.0 ns of insertion delay and 0.6 ns of skew. At the tree stage (g16_a,
+placement estimates, every sink at its active edge) the clock report reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slow
+     - fast
+     - limit
+   * - insertion delay
+     - 2.548 ns
+     - 1.091 ns
+     - 3.0 ns
+   * - skew
+     - 0.212 ns
+     - 0.105 ns
+     - 0.6 ns
+   * - sinks
+     - 8,734
+     - 8,734
+     -
+
+The sinks are 8,604 flops, 98 lockup latches and 32 macro clock pins. The latest sink is a lockup latch
+at its falling edge (``scan_lockup_15_117``). The insertion delay is 48 ps above our aim of 2.5 ns, so
+routing has 0.45 ns of the limit left where the aim keeps 0.5 ns. The skew is within the aim of 0.4 ns.
+The release's tree read 0.177 ns of skew at the same stage (cts_9). After the tree stage setup reads
++0.059 ns and hold +0.022 ns (cts_9: +0.120 ns and +0.045 ns).
+
+Power grid at 16 groups
+-----------------------
+
+The grid is the release's: Metal1 rails, horizontal Metal5 straps 5 um wide and vertical TopMetal1 straps
+10 um wide, one of each net every 50 um. The taps follow the same rule, at the TopMetal1 strap of their
+rail nearest to one sixth, one half and five sixths of the core width on the north edge and one quarter
+and three quarters on the south. On the wider core four of the ten taps move east by one strap pitch, and
+the north taps move up with the north edge. The grid stage of g16_a reports these centres, and the
+derivative's sign-off configuration takes its power sources from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - edge
+     - ``VDD`` (x, y in um)
+     - ``VSS`` (x, y in um)
+   * - north
+     - 472.58, 1,907.68
+     - 497.58, 1,907.68
+   * - north
+     - 1,422.58, 1,907.68
+     - 1,447.58, 1,907.68
+   * - north
+     - 2,372.58, 1,907.68
+     - 2,347.58, 1,907.68
+   * - south
+     - 722.58, 5.00
+     - 697.58, 5.00
+   * - south
+     - 2,122.58, 5.00
+     - 2,147.58, 5.00

@@ -1,0 +1,2 @@
+source flow/route_report_names.tcl
+source flow/eco.tcl
