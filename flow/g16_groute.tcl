@@ -6,55 +6,74 @@ load_stage cts
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# TIES AT MACRO PINS
-# A macro pin under a TopMetal1 strap is reached only through the rows next to the macro, because the
+# TIES UNDER STRAPS
+# A macro pin under a TopMetal1 strap is reached only from the rows right beside the macro, because the
 # strap's via stacks leave Metal2 to Metal5 no track in the rows under it. A tie that placement had put
-# three rows up the same strap could not leave it (one gcell of overflow in run g16_b), so each tie that
-# drives only the pins of one macro moves to the row next to its first pin, and is legalized there.
-set moved_ties 0
+# three rows up the same strap could not leave it (one gcell of overflow in run g16_b). Moving all 1,662
+# ties that drive macro pins into the rows beside their pins crowded those rows instead (four gcells in
+# run g16_c), so only a tie that shares a strap with its pins moves, sideways out from under the strap.
+set straps {}
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+proc strap_over {x} {
+  global straps
+  foreach strap $straps {
+    if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} {
+      return $strap
+    }
+  }
+  return {}
+}
+
+set moved_ties {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_tie* $master]} {
     continue
   }
   set output [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
-  set macros {}
-  set pins {}
+  set loads {}
   foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm getInst] eq $inst} {
-      continue
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
     }
-    lappend macros [$iterm getInst]
-    lappend pins $iterm
   }
-  set macro [lindex $macros 0]
-  if {$macro eq "" || ![[$macro getMaster] isBlock] || [llength [lsort -unique $macros]] != 1} {
+  set macro [[lindex $loads 0] getInst]
+  if {![[$macro getMaster] isBlock]} {
     continue
   }
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set box [$macro getBBox]
-  set best {}
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {$pin_x < [$row_box xMin] || $pin_x > [$row_box xMax]} {
-      continue
-    }
-    set gap [expr {[$macro getOrient] eq "R0" ? [$box yMin] - [$row_box yMax] : [$row_box yMin] - [$box yMax]}]
-    if {$gap >= 0 && ($best eq {} || $gap < [lindex $best 0])} {
-      set best [list $gap $row]
+  lassign [$output getAvgXY] found tie_x tie_y
+  set strap [strap_over $tie_x]
+  if {$strap eq {}} {
+    continue
+  }
+  set shared 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {[strap_over $pin_x] eq $strap} {
+      set shared 1
     }
   }
-  if {$best eq {}} {
-    error "no row beside the pins of [$macro getName] for [$inst getName]"
+  if {!$shared} {
+    continue
   }
-  set row [lindex $best 1]
-  set site [[$row getSite] getWidth]
-  set row_left [[$row getBBox] xMin]
-  $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$row_left + $site * round(($pin_x - $row_left) / double($site))}] [[$row getBBox] yMin]
-  incr moved_ties
+  set width [[$inst getMaster] getWidth]
+  set west [expr {[lindex $strap 0] - $width}]
+  set east [lindex $strap 1]
+  set x [expr {$tie_x - [lindex $strap 0] < [lindex $strap 1] - $tie_x ? $west : $east}]
+  set site 480
+  $inst setLocation [expr {$site * round($x / double($site))}] [lindex [$inst getLocation] 1]
+  lappend moved_ties [$inst getName]
 }
-puts "ties moved beside their macro pins: $moved_ties"
+puts "ties moved out from under their pins' straps: [llength $moved_ties] [lrange $moved_ties 0 9]"
 detailed_placement
 
 # LAYERS
@@ -82,6 +101,9 @@ proc check_overflow {report} {
   }
 }
 
+# The router writes a congestion report only where congestion is left, so the reports of an earlier
+# run are removed first.
+file delete {*}[glob -nocomplain $reports/groute_*.rpt]
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
 check_overflow $reports/groute_congestion.rpt
