@@ -416,7 +416,7 @@ endif
 G16_OUT := build/gnateater_g16
 G16_SRC := $(G16_OUT)/src
 G16_DESIGN := g16/design.json
-G16_PATCHES := $(ECO_PATCHES) g16/rtl.patch
+G16_PATCHES := $(ECO_PATCHES) g16/rtl.patch g16/tb.patch
 G16_THREADS ?= 7
 G16_SCRIPTS := SCRIPT_groute=flow/g16_groute.tcl SOURCES_groute=flow/route_report_names.tcl \
   SCRIPT_eco=flow/g16_eco.tcl SOURCES_eco="flow/route_report_names.tcl flow/eco.tcl"

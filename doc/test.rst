@@ -419,3 +419,28 @@ Each of these checks failed on the mutant that it was written for, or on the alt
 
 The express wait of any frame is now held to 41 cycles in ``+test=latency`` and ``+test=model_cases``, where
 the bench had allowed 46.
+
+Release 2.0 at 16 groups
+------------------------
+
+At 16 groups the bench checks at the start of every run that ``GROUP_RATE`` shows 16 groups. Every run
+ends with a line that counts the frames offered to queues 128 to 255 and those of them that left on egress,
+for example ``queues 128 to 255: 678 frames offered, 678 left on egress`` in workload. Frames reach the
+upper queues in workload (two preemptable queues in every group, express queues 132 and 196), admission,
+preempt (queue 16g + 5 of groups 1 to 15, and express queue 255), fairness, mbist, mbist_fault, paced and
+resets.
+
+* Admission begins by sending every queue an express frame and then, with the queue moved to the
+  preemptable class, a preemptable one, and each must leave within 200 cycles. It prints
+  ``queues 128 to 255: 128 express and 128 preemptable frames admitted and left on egress``.
+* Fairness shapes group 12 between unshaped groups 4 and 13 and reads ``GROUP_BUCKET`` of group 14.
+* Registers sends no frame to the upper queues, but it reads the reset values of ``GROUP_RATE`` and
+  ``GROUP_BURST`` of all 16 groups and the registers of queue 255.
+* Acm, latency and model_cases stay in queues 0 to 127.
+* At 256 queues the saturation bench sends a frame to queue 255, and ``DROP_QUEUE`` must stay at 0.
+
+These bench changes are in g16/tb.patch, applied to the derivative's copy of the bench. On the
+derivative's RTL (run g16v/bench_new and the runs beside it in the record of the 16-group bench), all 12
+runs pass, coverage is 99.855% of lines and 99.691% of branches, and the mutants check catches 29 of 30
+and 20 of 20 in control logic, with mutant 9 the equivalent one above. Mutant 24 of that draw, which the
+released bench let through in the copy for queue 179, fails in admission.

@@ -32,6 +32,13 @@ step "revision 2: sign-off mutants" \
   signoff run signoff/gnateater_eco1.toml --only mutants --out build/ci/eco1_mutants
 step "revision 2: sign-off coverage" \
   signoff run signoff/gnateater_eco1.toml --only coverage --out build/ci/eco1_coverage
+step "release 2.0 sources" make g16-src
+step "release 2.0: sign-off lock, design and bench" \
+  signoff run signoff/gnateater_g16.toml --only lock,design,bench --out build/ci/g16_bench
+step "release 2.0: saturation bench on the RTL" \
+  tests/saturation/run.sh rtl build/gnateater_g16/saturation_rtl build/gnateater_g16/src
+step "release 2.0: sign-off coverage" \
+  signoff run signoff/gnateater_g16.toml --only coverage --out build/ci/g16_coverage
 step "flow through placement" make place
 if [ -f build/gnateater/place.odb ]; then
   step "early sign-off on the placed design" signoff run signoff/gnateater.toml --early build/gnateater/place.odb
