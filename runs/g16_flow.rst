@@ -1,0 +1,81 @@
+Release 2.0: the 16-group derivative through the flow
+=====================================================
+
+Release 2.0 is revision 2 at ``GROUPS`` = 16, built in ``build/gnateater_g16`` by the released stage
+scripts on 7 threads (``make g16-gds``), except where the derivative has a stage script of its own. The
+runs below decided its global route. Slack is at the slow corner with the flow's constraints.
+
+``g16_a``: synthesis to the clock tree (commit 4581662)
+-------------------------------------------------------
+
+Synthesis gave 47,863 cells besides the 12 macros, and the floorplan stage sized the core at
+2,834.88 x 1,890.00 um from them. Placement took 6 min 40 s from synthesis on. The worst placed paths
+were the scheduler's pick, ``u_sched.express_queue`` to ``u_queue.deq_queue`` (-0.069 ns) and to the
+deficit RAM's address (-0.059 ns). Of the 300 worst ``clk`` paths, 105 lay inside ``u_sched``. The tree
+repaired setup to +0.059 ns and hold to +0.022 ns.
+
+.. code-block:: text
+
+   stage cts, corner slow, placement estimate, late arrivals without the SDC's derates at each sink's active edge
+   sinks 8734 (flops 8604, lockup latches 98, macro clock pins 32)
+   insertion_ns 2.548 (limit 3.000) at scan_lockup_15_117/GATE_N fall
+   skew_ns 0.212 (limit 0.600)
+
+The global route of this run was stopped by hand once it was found to run the released script, whose
+report names the installed router frees before it writes them (runs/incremental_route_report.rst). The
+derivative's routing stages now hold those names (flow/route_report_names.tcl).
+
+``g16_b``: one trapped tie
+--------------------------
+
+The first global route ended with one overflowed gcell, and the stage stopped there:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+   	srcs: net:net701
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (1368.0000, 1620.0000) - (1375.2000, 1627.2000) on Layer -
+
+``net701`` is the tie of ``u_bank2``'s ``A_BM[61]``. The pin (x = 1,373.78 um) lies under the VDD
+TopMetal1 strap at x = 1,367.58 to 1,377.58 um, and placement had put its tie under the same strap three
+rows up (y = 1,634.2 um). The via stacks from the rails to the strap leave no Metal2 to Metal5 track in the
+rows under it, so the global router saw no way out for that net.
+
+``g16_c``: every macro-pin tie at its pin
+-----------------------------------------
+
+flow/g16_groute.tcl moved each of the 1,662 ties that drive only one macro's pins into the row next to its
+first pin before the route. Legalization moved cells by 22.7 um at most. The route ended with four
+overflowed gcells: two in the upper channel west of the seam, where the ties now crowded the pin rows
+(capacity 23 and 30, each one over), and two under a strap in the band (capacity 0), whose cells
+legalization had shifted there. ``net701`` was still among the congested nets.
+
+``g16_d``: ties moved out from under their pins' straps
+-------------------------------------------------------
+
+Only the 577 ties that sit under the same strap as one of their pins now move, sideways to the nearest
+side of that strap, and legalization moves cells by 8.1 um at most. The first route had no overflow, and
+neither had the two incremental routes after repair.
+
+==================================  ===============  ===============  ===============
+ figure                              ``g16_b``        ``g16_c``        ``g16_d``
+==================================  ===============  ===============  ===============
+ ties moved before the route         0                1,662            577
+ overflowed gcells, first route      1                4                0
+ WNS, first global route             stopped          stopped          -8.733 ns
+ WNS after repair                                                      -0.557 ns
+ TNS after repair                                                      -0.936 ns
+ worst hold after repair                                               +0.001 ns
+ cells                               70,069           70,069           70,639
+==================================  ===============  ===============  ===============
+
+The first route of ``g16_d`` read -8.733 ns on the scheduler's refill path, ``u_sched.refill_ceiling`` to
+``u_sched.bucket``, whose unbuffered wires (up to 0.33 pF) run from the strip south of the control row
+around the deficit RAM to the buckets above it. Repair buffered them. After repair five endpoints missed,
+all by wire: the ingress admission path ``u_ingress.admit_queue[5]`` to ``u_ingress.drop_nobuf_inc``
+(-0.557 ns, with 0.15 to 0.50 pF on four of its nets), two more ends of that path, and the pick to the
+deficit RAM's address and to ``u_queue.deq_queue`` (-0.072 and -0.066 ns). Read on placement parasitics
+in a session of its own, the same database met setup by 0.64 ns at every ``clk`` endpoint, so the miss is
+in the routes' detours. The detailed route started from here, for the ECO stage to repair on extracted
+wires.
