@@ -1,2 +1,300 @@
 source flow/route_report_names.tcl
-source flow/eco.tcl
+# ECO
+# The repair runs in a session of its own on the routed database. Earlier versions ran in the detailed
+# route stage's session, because a session that read the routed database back stopped the detailed router
+# on pin stubs (DRT-1010, a non-orthogonal wire). Those stubs came from extract_parasitics, which
+# rewrites every wire and drops the router's patches (see flow/extraction.tcl); extraction now runs
+# apart, and the routed database is read back unchanged.
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage droute
+source flow/extraction.tcl
+source flow/reroute.tcl
+set block [ord::get_db_block]
+set patch_nets [nets_with_patches]
+
+# PARASITICS
+# The routed wires are extracted with the kit's nominal rules, and capacitance is scaled by 1.12 at the
+# slow corner and 0.88 at the fast one, as in the clock report. Nets that repair changes are estimated
+# from placement, since the antenna diodes left guides that no longer reach every pin (RSZ-0074).
+proc read_extracted {} {
+  global reports
+  extract_apart $reports/eco_nominal.spef
+  set text [read [set file [open $reports/eco_nominal.spef]]]
+  close $file
+  # After run F's first round the extraction wrote the clock port's net with an empty connection list,
+  # which the SPEF reader refuses. Such a net is named here with its connections in this session, and
+  # left out of the SPEF, so that it is estimated from placement.
+  set empty [regexp -all -inline {\n\*D_NET (\*[0-9]+) [^\n]*\n\*CONN\n\*CAP} $text]
+  foreach {all id} $empty {
+    set name $id
+    regexp -line "^\\$id (\\S+)\$" $text -> name
+    set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+    if {$net ne "NULL"} {
+      puts "eco: $name has no connection in the SPEF; here it has [llength [$net getBTerms]] ports and [llength [$net getITerms]] pins, wire [$net getWire]"
+    } else {
+      puts "eco: $name has no connection in the SPEF and is not found here"
+    }
+    if {![regsub "\n\\*D_NET \\$id \[^\n\]*\n\\*CONN\n\\*CAP\n(\[^*\]\[^\n\]*\n)*\\*RES\n(\[^*\]\[^\n\]*\n)*\\*END\n" \
+        $text "\n" text]} {
+      error "eco: the SPEF entry of $name could not be removed"
+    }
+  }
+  foreach corner {slow fast} {
+    set file [open $reports/eco_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get {slow 1.12 fast 0.88} $corner] PF"]
+    close $file
+    read_spef -corner $corner $reports/eco_$corner.spef
+  }
+}
+estimate_parasitics -placement
+read_extracted
+report_stage eco_before
+
+# SNAPSHOT
+# A net is rerouted when one of its pins is new, gone, resized or moved.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# GUIDES
+# The diodes' own incremental route marks every guide in a gcell that the ECO left over by a track as
+# congested, and the detailed router then refuses all of them (DRT-0352, run C). The detailed router
+# has just routed those gcells, so such guides are written again unmarked before each detailed route.
+proc clear_congested_guides {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    if {![llength [lmap guide $guides {expr {[$guide isCongested] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set saved [lmap guide $guides {list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
+      [$guide isConnectedToTerm]}]
+    $net clearGuides
+    foreach entry $saved {
+      lassign $entry layer via_layer box jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+    incr cleared
+  }
+  return $cleared
+}
+
+# ELECTRICAL
+# repair_design judges each net that it could buffer on its own estimate of the wire, so a net whose
+# route runs far round the macros keeps the slew or capacitance that extraction gives it: in run C the
+# BIST address to the bank pins' buffers (a buf_4 at x = 556 um driving 9 loads out to x = 1,840 um,
+# 2.87 ns against 2.51 ns at the slow corner) and a capture flop's output (459 fF against 300 fF).
+# Here every pin that the extracted wires put over its slew or capacitance limit has its driver
+# resized: a buffer or inverter to four times its drive or the largest there is, any other cell to
+# its next drive. The nets of resized cells are routed again like any other changed net.
+proc stronger_cell {name} {
+  if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells */${base}_*] {
+    set cell_name [get_property $cell name]
+    if {[regexp "^${base}_(\[0-9\]+)\$" $cell_name -> other] && $other > $size && $cell_name ne "sg13g2_buf_1"} {
+      lappend sizes $other
+    }
+  }
+  if {![llength $sizes]} {
+    return ""
+  }
+  set sizes [lsort -integer -unique $sizes]
+  set pick [lindex $sizes 0]
+  if {[regexp {^sg13g2_(buf|inv)$} $base]} {
+    foreach other $sizes {
+      if {$other <= 4 * $size} {
+        set pick $other
+      }
+    }
+  }
+  return ${base}_$pick
+}
+
+# A driver that is already the strongest cell is helped only by a buffer for its far loads. In run g16_d
+# the BIST table address bit 4 ran from the sequencer at x = 212 um through a buf_16 to the pin buffers of
+# the head, tail and deficit RAMs, out to x = 2,178 um, and its slew read 3.0 ns against 2.507 ns after
+# every round. Loads more than 400 um from the driver now take a buf_8 of their own at their centroid.
+proc split_far_loads {inst round} {
+  set block [ord::get_db_block]
+  set driver [$block findInst $inst]
+  lassign [$driver getLocation] driver_x driver_y
+  set output {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 400]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} {
+        error "eco round $round: no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] for the timer"
+      }
+      lappend far $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $far]} {
+    return 0
+  }
+  set name "eco${round}_far_[string map {. _ [ _ ] _} $inst]"
+  set x [ord::dbu_to_microns [expr {round($sum_x / [llength $far])}]]
+  set y [ord::dbu_to_microns [expr {round($sum_y / [llength $far])}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list $x $y] -buffer_name $name \
+    -net_name ${name}_net
+  return [llength $far]
+}
+
+proc fix_electrical {round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "eco round $round: no pin $name in the electrical report"
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    foreach d $driver {
+      dict set drivers [get_full_name [get_cells -of_objects $d]] 1
+    }
+  }
+  set resized 0
+  foreach inst [dict keys $drivers] {
+    set old [get_property [get_cells $inst] ref_name]
+    set new [stronger_cell $old]
+    if {$new eq ""} {
+      puts "eco round $round: $inst ($old) has no stronger cell, [split_far_loads $inst $round] loads split off"
+      continue
+    }
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$new] 0]
+    puts "eco round $round: $inst $old -> $new"
+    incr resized
+  }
+  puts "eco round $round: [dict size $drivers] drivers over a limit, $resized resized"
+}
+
+# ROUNDS
+# A changed net is estimated from placement until it is routed, which reads short where the route
+# runs around a macro, so repair never removes buffers and keeps a setup margin. In the first round
+# of run C, buffers of the smallest drive that repair added for fanout drove up to 0.23 pF once routed,
+# and setup went from -0.150 to -0.399 ns. Repair therefore adds no such buffer, and a second round on
+# the extracted wires buffers only for slew, capacitance and fanout, and otherwise resizes cells and
+# swaps pins.
+proc eco_round {round} {
+  global reports block
+  set before [net_pins]
+  global_route -start_incremental
+  if {$round == 1} {
+    repair_design -slew_margin 10 -cap_margin 10
+    fix_electrical $round
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 200 -setup_margin 0.1
+    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+  } elseif {$round == 2} {
+    repair_design -slew_margin 10 -cap_margin 10
+    fix_electrical $round
+    repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning -max_passes 200 \
+      -setup_margin 0.05
+  } else {
+    fix_electrical $round
+  }
+  detailed_placement
+  check_placement -verbose
+
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco round $round: $changed nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports/eco_congestion_$round.rpt
+  puts "eco round $round: congested guides cleared on [clear_congested_guides] nets"
+  reroute $reports/eco_drc.rpt
+
+  # One antenna repair left 6 nets over the ratio in run C, so it is repeated while any remain.
+  for {set pass 0} {$pass < 3 && [check_antennas -report_file $reports/eco_antennas.txt]} {incr pass} {
+    grt::set_allow_congestion 1
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    puts "eco round $round: congested guides cleared on [clear_congested_guides] nets"
+    reroute $reports/eco_drc.rpt
+  }
+  estimate_parasitics -placement
+  read_extracted
+  report_stage eco_$round
+}
+
+# A fanout limit of 6 here, to keep two loads free for antenna diodes, buffered 5,058 nets in run F's
+# first attempt and left 905 endpoints failing setup, so the library's limit of 8 stands; the second
+# round repairs any driver that the diodes take past it.
+set_thread_count 8
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use sg13g2_buf_1
+eco_round 1
+eco_round 2
+
+# The last antenna pass of a round hangs diodes after its electrical repair. In run F they left one
+# diode's input at 2.603 ns against 2.507 ns and one buffer at 670.6 fF against 600 fF at sign-off
+# (signoff_f). While the extracted wires put any pin over its slew or capacitance limit, a further
+# round resizes those drivers alone and routes their nets again, at most twice. What is left after that
+# is listed here and left to sign-off's electrical check.
+proc electrical_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]
+}
+for {set round 3} {[set violations [electrical_violations]] > 0} {incr round} {
+  puts "eco: $violations pins over a slew or capacitance limit after round [expr {$round - 1}]"
+  if {$round > 4} {
+    report_check_types -max_slew -max_capacitance -violators
+    break
+  }
+  eco_round $round
+}
+
+# FIGURES
+report_stage eco
+
+global_connect
+check_patches $patch_nets eco
+save_stage eco
