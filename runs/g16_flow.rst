@@ -79,3 +79,49 @@ deficit RAM's address and to ``u_queue.deq_queue`` (-0.072 and -0.066 ns). Read 
 in a session of its own, the same database met setup by 0.64 ns at every ``clk`` endpoint, so the miss is
 in the routes' detours. The detailed route started from here, for the ECO stage to repair on extracted
 wires.
+
+``g16_d``: detailed route, ECO and a first sign-off
+---------------------------------------------------
+
+The detailed route ended with no violation, and two antenna rounds left none. On extracted wires the ECO
+stage found the admission path at -0.606 ns and repaired it to +0.008 ns in its first round, but the
+reroute of the changed nets put a new detour on the bank write data to the egress's preemptable FIFO
+(-1.068 ns). The second round, which only resizes, left the bucket refill:
+
+==================================  ===============  ===============  ===============
+ figure (extracted wires)            before the ECO   first round      second round
+==================================  ===============  ===============  ===============
+ WNS                                 -0.606 ns        -1.068 ns        -0.530 ns
+ TNS                                 -2.469 ns        -87.834 ns       -4.415 ns
+ worst hold                          -0.131 ns        +0.020 ns        +0.020 ns
+==================================  ===============  ===============  ===============
+
+The refill path starts at ``u_sched.refill_count``, the group being refilled, and selects that group's
+rate and burst and its bucket. On this placement 491 of the 512 rate and burst flops lay in the strip
+south of the deficit RAM and the buckets north of it, and the select's wires ran round the RAM (one of
+0.447 pF behind a buf_4). Two further rounds for the electrical limits could not resize the driver of
+the BIST table address bit 4, ``place34825``, a buf_16 that drove the pin buffers of the head, tail and
+deficit RAMs from the BIST sequencer at x = 212 um.
+
+Sign-off on this database (run so_g16_d, ``signoff run signoff/gnateater_g16.toml -j 6``, 1 h 0 min)
+passed 28 checks, DRC, LVS, antennas, IR, gatesim, mutants and faults among them, and failed three:
+
+.. code-block:: text
+
+   FAIL  electrical   29 of 37 items passed, 584 s
+           fail slew/func/slow_1p08V_125C: 6 pins over; worst pin_buffer_u_head_ram_u_macro_B_BIST_ADDR_4_/A 2.997 ns (at most 2.507)
+   FAIL  slack        81 of 84 items passed, 598 s
+           fail setup/func/slow_1p08V_125C: -0.31153 ns (at least 0), u_sched.refill_count[5]_reg/Q to u_sched.refill_sum[23]_reg/D; 8 of 19508 endpoints miss, by 1.245 ns in all
+   PASS  ir           2 of 2 items passed, 1206 s
+   PASS  drc          3 of 3 items passed, 2941 s
+           error run: runs/signoff.csv has no row for gnateater_g16: run once with --record, and commit it
+   SIGNOFF FAIL gnateater_g16 (not signed off): 28 passed; failed: slack, electrical, record; not applicable: frozen, rebuilt, levels
+
+Its other figures: hold +0.043 ns at the fast corner, IR drop 0.81% (9.76 mV) at 143.6 mW of BIST power,
+clock latency 2.308 ns and skew 0.382 ns by sign-off's measure, 71,486 placed cells. The record check
+asks for the figures of a run made with ``--record``, which the release run will give.
+
+Two fixes followed, each in a script of the derivative's own. The macro stage keeps the strip east of
+the south pins free of cells (flow/g16_macros.tcl), so that the group registers are placed with the
+buckets and the refill. The ECO gives a driver that is already the strongest cell a buf_8 for its loads
+more than 400 um away (flow/g16_eco.tcl).

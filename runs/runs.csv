@@ -72,3 +72,9 @@ clean_11_eco1,signoff,0.219,0.000,0.047,0,0,1043790,62514,eco_1_1.rst
 clean_11_eco1_head,signoff,0.219,0.000,0.047,0,0,1043790,62514,eco_1_1.rst
 clean_12,signoff,0.398,0.000,0.042,0,0,1035710,61782,eco_1_1.rst
 clean_12_eco1,signoff,0.219,0.000,0.047,0,0,1043790,62514,eco_1_1.rst
+g16_a,cts,0.059,0.000,0.022,,,1166891,70069,g16_flow.rst
+g16_b,groute,,,,1,,,70069,g16_flow.rst
+g16_c,groute,,,,4,,,70069,g16_flow.rst
+g16_d,groute,-0.557,-0.936,0.001,0,,1180002,70639,g16_flow.rst
+g16_d,eco,-0.530,-4.415,0.020,0,,1185436,71486,g16_flow.rst
+g16_d,signoff,-0.312,-1.245,0.043,0,0,1185436,71486,g16_flow.rst
