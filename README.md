@@ -2,59 +2,57 @@
 
 Gnateater-TM is the QoS scheduler of a packet microwave modem, placed between the modem's Ethernet switch and
 its radio framer. Frames arrive on a 64-bit AXI4-Stream, are stored as 32-byte cells in a 32 KB buffer and
-linked into 128 queues (`GROUPS` = 8 groups of 16), and leave under express strict priority, deficit round
+linked into queues of 16 in each of `GROUPS` groups, and leave under express strict priority, deficit round
 robin in each group, a token bucket per group, a port shaper driven by the radio's ACM profile, and
 IEEE 802.3br frame preemption. It is one flat block in IHP SG13G2 at 100 MHz at the slow corner, with
 12 SRAM macros, full scan in 16 chains, an IEEE 1149.1 TAP and a March C- memory BIST.
 
-Two revisions exist. Release 1.0 is revision 1. Release 1.1 is revision 2, in which the five frame drop
-counters saturate at 0xFFFFFFFF and `ID` reads 0x474E5402. It is built from release 1.0 as a functional
-ECO on its final database (doc/interface.rst gives both revisions).
+Three releases exist. Release 1.0 is revision 1 at 8 groups (128 queues). Release 1.1 is revision 2, in
+which the five frame drop counters saturate at 0xFFFFFFFF and `ID` reads 0x474E5402. It is built from
+release 1.0 as a functional ECO on its final database. Release 2.0 is revision 2 at 16 groups (256 queues),
+a derivative built as a design of its own in its own outline (doc/interface.rst gives the revisions and
+where the derivative differs).
 
 ![Final placement](runs/final.png)
 
-![ECO placement](runs/eco_1_1.png)
-
-The second picture shows release 1.1's final database (eco1_n, `make eco1-picture`) with the 1,242 cells
-that the ECO added in magenta, enlarged: the drop counters' cones in the south-west corner, and the
-buffers that carry the register port's address decode to them along the control RAMs.
-
-The first picture shows the final database of release 1.0 (`final_9`), whose macros, pins and trunk releases
-1.0.1 and 1.1 keep: the bank block in the north in facing pairs
-on two west-to-east channels, the control RAMs in the south with the head and tail RAMs stacked, an orange
-bar on each macro's pin edge, the placed cells in green without fill, and the clock trunk and its taps in
-red (`make picture-final`).
+The picture shows the final database of release 1.0 (`final_9`), whose macros, pins and trunk releases
+1.0.1 and 1.1 keep: the bank block in the north in facing pairs on two west-to-east channels, the control
+RAMs in the south with the head and tail RAMs stacked, an orange bar on each macro's pin edge, the placed
+cells in green without fill, and the clock trunk and its taps in red (`make picture-final`). Release 1.1's
+and release 2.0's pictures are under Status.
 
 ## Targets and results
 
 Release 1.0.1 is release 1.0 rebuilt from the clock tree stage on, after release 1.0 was found 10 ps over
-the skew limit. Release 1.1 is built from 1.0.1 by the ECO. Each figure names its run: the final
+the skew limit. Release 1.1 is built from 1.0.1 by the ECO. Release 2.0's figures are those of its best
+routed database so far, g16_d (commit a1c024e), and of
+its sign-off run so_g16_d; it is not signed off. Each figure names its run: the final
 databases are final_10 (release 1.0.1) and eco1_n (release 1.1); the sign-off runs are record_101 and
 release_1_0_1 (`signoff run --release`, commit 9636dec) for release 1.0.1, and release_1_1 (`signoff run
 --release`, commit b4bb34e) for release 1.1. The clean rebuild of both, one uninterrupted `make signoff`
 at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_1_1.rst.
 
-| target | limit | release 1.0.1 (final_10) | release 1.1 (eco1_n) |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); `--release`: PASS, 31 passed (release_1_0_1) | `--release`: PASS, 32 passed (release_1_1) |
-| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (release_1_0_1) | +0.219 ns (release_1_1) |
-| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (release_1_0_1) | +0.047 ns (release_1_1) |
-| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (release_1_0_1) | 37 of 37 items passed (release_1_1) |
-| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | 2.503 ns slow, 1.208 ns fast (eco1_n) |
-| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | 0.413 ns slow, 0.304 ns fast (eco1_n) |
-| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | 0.706% at 135.48 mW (release_1_1) |
-| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | BIST, 136.80 mW against 95.71 mW (eco1_n) |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | the same chains, check-scan PASS (eco1_n) |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | SCAN SHIFT PASS, XCHECK PASS with ID 0x474E5402 (eco1_n) |
-| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | gatesim 24 of 24 (release_1_1) |
-| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the RTL, the resynthesized and the final netlist (eco1_n) |
-| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | passed (release_1_1) |
-| equivalence and RTL comparison | pass | passed (record_101) | passed (release_1_1) |
-| ECO size: cells moved, added, removed, resized; nets rerouted | 0; at most 1,248; 510; -; at most 4,346 | | 0; 1,235; 510; 0; 2,334 (release_1_1) |
-| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (release_1_1) |
-| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | passed, faults 4 of 4 (release_1_1) |
-| outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core | same outline (frozen) |
-| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill | 41,124 after synthesis of revision 2; 62,514 placed (release_1_1) |
+| target | limit | release 1.0.1 (final_10) | release 1.1 (eco1_n) | release 2.0, not signed off (g16_d) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); `--release`: PASS, 31 passed (release_1_0_1) | `--release`: PASS, 32 passed (release_1_1) | FAIL, 28 passed; slack, electrical and record failed (so_g16_d) |
+| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (release_1_0_1) | +0.219 ns (release_1_1) | -0.312 ns in func, capture and mbist; shift +0.930 ns (so_g16_d) |
+| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (release_1_0_1) | +0.047 ns (release_1_1) | +0.043 ns (so_g16_d) |
+| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (release_1_0_1) | 37 of 37 items passed (release_1_1) | 29 of 37 items passed, 6 pins over the slew limit (so_g16_d) |
+| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | 2.503 ns slow, 1.208 ns fast (eco1_n) | not run on the final database; 2.548 ns slow, 1.091 ns fast at the tree (g16_a, placement estimate) |
+| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | 0.413 ns slow, 0.304 ns fast (eco1_n) | not run on the final database; 0.212 ns slow, 0.105 ns fast at the tree (g16_a) |
+| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | 0.706% at 135.48 mW (release_1_1) | 0.81% at 143.59 mW (so_g16_d) |
+| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | BIST, 136.80 mW against 95.71 mW (eco1_n) | not run |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | the same chains, check-scan PASS (eco1_n) | 234.5 um; 16 chains of 542 or 543 flops, 99 lockup latches (g16_a, placed) |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | SCAN SHIFT PASS, XCHECK PASS with ID 0x474E5402 (eco1_n) | not run |
+| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | gatesim 24 of 24 (release_1_1) | gatesim 24 of 24 (so_g16_d) |
+| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the RTL, the resynthesized and the final netlist (eco1_n) | SATURATION PASS on the RTL (g16v) and the synthesized netlist; the final netlist not run |
+| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | passed (release_1_1) | passed (so_g16_d) |
+| equivalence and RTL comparison | pass | passed (record_101) | passed (release_1_1) | passed (so_g16_d) |
+| ECO size: cells moved, added, removed, resized; nets rerouted | 0; at most 1,248; 510; -; at most 4,346 | | 0; 1,235; 510; 0; 2,334 (release_1_1) |  |
+| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (release_1_1) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_g16_d) |
+| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | passed, faults 4 of 4 (release_1_1) | passed, faults 4 of 4 (so_g16_d) |
+| outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core | same outline (frozen) | 2,834.88 x 1,890.00 um core, die 5.46 mm2 (g16_a) |
+| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill | 41,124 after synthesis of revision 2; 62,514 placed (release_1_1) | 47,863 after synthesis; 71,486 placed (so_g16_d) |
 
 ## Status
 
@@ -73,22 +71,44 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
   31 passed` and `SIGNOFF PASS gnateater_eco1: 32 passed`. It rebuilt release 1.0.1's final database
   and release 1.1's byte for byte (final_10, eco1_n; the GDS files differ only in date stamps), and
   every own script passed on both final netlists.
-- Open: the router's incremental routes in the ECO's repair write files with unreadable names into the
-  checkout's root, and the global-route checkpoint is not always byte for byte the same between
-  rebuilds, though every later database is (runs/eco_1_1.rst). The first likely comes from the router
-  keeping the report file's name as a pointer to a freed string; neither was traced to its cause on the
-  installed build.
+- Open: the router's incremental routes in the released ECO's repair write files with unreadable names
+  into the checkout's root, and the global-route checkpoint is not always byte for byte the same between
+  rebuilds, though every later database is (runs/eco_1_1.rst). The first is a fault of the installed
+  router, shown outside the ECO (runs/incremental_route_report.rst), which the derivative's scripts avoid;
+  the released scripts stay as they are. The second was not traced.
+- Release 2.0 is not signed off. Its best routed database, g16_d, failed sign-off (so_g16_d) on setup
+  (-0.312 ns on the scheduler's bucket refill), on six pins over the slew limit on one BIST address net,
+  and on the record check, which wants the figures of a `--record` run. The other 28 checks passed, DRC,
+  LVS, IR and gatesim among them. signoff/pending lists the three, and runs/g16_flow.rst records the runs
+  and the two fixes that followed (a free strip east of the south pins, and a buffer for a strongest
+  driver's far loads in the ECO), which run g16_e carries.
 - CI (`.ci/run`) passed on a fresh clone of commit e851b4f with an empty HOME and build folder: 15 steps,
-  983 s (run ci_12).
+  983 s (run ci_12). It now also runs the derivative's lock, design and bench, its saturation bench and its
+  coverage (about 2 min 10 s here on 4 cores). The derivative's mutants, faults and placement run only in
+  `make signoff`.
+
+![ECO placement](runs/eco_1_1.png)
+
+Release 1.1's final database (eco1_n, `make eco1-picture`), with the 1,242 cells that the ECO added in
+magenta, enlarged: the drop counters' cones in the south-west corner, and the buffers that carry the
+register port's address decode to them along the control RAMs.
+
+![Release 2.0 placement](runs/g16_final.png)
+
+Release 2.0's final database (g16_d) in the colours of the first picture: the same macros in an outline
+2% longer on each side, with the scheduler's added groups in the band between the control row and the
+bank block.
 
 ## Size
 
 The locked cell limit of 62,000 is a ceiling at twice the requirements' estimate of 31,000 cells, and
-sign-off's size check passes against it. That estimate was made for the planned 16 groups. The plan's
-first synthesis (doc/plan.rst, section on the number of groups) gave 42,204 cells at 16 groups and 36,412
-at 8, so the eight groups left out are worth 5,792 cells. The estimate for `GROUPS` = 8 is therefore
-31,000 - 5,792, about 25,200 cells. Synthesis gives 41,025 cells for release 1.0 (signoff_h), 1.6 times
-that estimate, and 41,124 for release 1.1 (so_eco1_rec).
+sign-off's size check passes against it. That estimate was made for the planned 16 groups. Revision 2
+synthesized at 16 groups gives 47,863 cells besides the 12 macros (g16_a), 1.54 times the estimate. The
+plan's table of cells by unit (doc/plan.rst, section on the number of groups, `make units`) shows where
+they go. The egress takes 18,031 cells, 3,072 of them the flops of its two channel FIFOs, and the
+scheduler 13,376. The TAP, the BIST and the lockup latches take 2,546 together. At 8 groups, synthesis
+gives 41,025 cells for release 1.0 (signoff_h) and 41,124 for release 1.1 (so_eco1_rec). The eight further
+groups therefore cost 6,739 cells, most of them in the scheduler.
 
 ## Running
 
@@ -100,7 +120,8 @@ It runs `signoff run signoff/gnateater.toml --only lock,design,bench`, the mutan
 same three on revision 2 (`signoff/gnateater_eco1.toml`, on the patched copy that `make eco-src` makes),
 the saturation bench on revision 2's RTL and on the released RTL, where it must fail, the flow through
 placement (`make place`), `signoff run --early` on the placed database, and the floorplan and scan checks
-with their damaged-input tests (tests/run.sh). `.ci/run` installs what the tests need and then calls
+with their damaged-input tests (tests/run.sh). For release 2.0 it runs lock, design and bench, the
+saturation bench and coverage on the derivative's sources. `.ci/run` installs what the tests need and then calls
 `make test`.
 
 | command | what it does |
@@ -108,7 +129,7 @@ with their damaged-input tests (tests/run.sh). `.ci/run` installs what the tests
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops, placement and scan stitching, one checkpoint a stage under `build/gnateater/` |
 | `make gds` | clock tree, global route, detailed route with antenna repair, the timing ECO on extracted wires (`make eco`), the reconnect stage (`make reconnect`), fill, final netlist and GDS |
 | `make views` | GDS, netlist, abstract LEF, SPEF and Liberty at each corner, and the SDC of each mode, in `build/gnateater/views/` |
-| `make signoff` | everything above, the own scripts and `signoff run signoff/gnateater.toml` for release 1.0.1, and `make eco1-signoff` for release 1.1 beside it once the released final database stands |
+| `make signoff` | everything above, the own scripts and `signoff run signoff/gnateater.toml` for release 1.0.1, `make eco1-signoff` for release 1.1 beside it once the released final database stands, and `make g16-signoff` for release 2.0, whose flow runs beside the released one from the start on 7 threads |
 | `make eco-src`, `make eco-synth` | revision 2's sources (rtl/, tb/ and model/ with the patches in eco/) and their synthesis by the released script, in `build/gnateater_eco1/` |
 | `make eco1` | the revision 2 ECO on release 1.0's final database (flow/eco_cones.py, flow/eco1.tcl) |
 | `make eco1-signoff` | the views, own scripts and saturation bench on the ECO's database, and `signoff run signoff/gnateater_eco1.toml` |
@@ -121,8 +142,11 @@ with their damaged-input tests (tests/run.sh). `.ci/run` installs what the tests
 | `make power` | traffic power beside BIST power on the final netlist |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make correlate` | fits the wire estimates' layer and via values to a sign-off run's extraction (flow/layer_rc.tcl) |
-| `make path-excerpts` | the worst extracted setup and hold path of each mode from a sign-off run's reports (`PATHS_RUN=`) |
-| `make pin-map` | the pin and supply tap tables of the integration notes (doc/pin_map.rst) |
+| `make path-excerpts` | the worst extracted setup and hold path of each mode, whole with its clock paths, from a sign-off run's reports (`PATHS_RUN=`, `PATHS_NAME=`) |
+| `make pin-map` | the pin and supply tap tables of the integration notes (doc/pin_map.rst, or `PIN_MAP_OUT=`) |
+| `make g16-src`, `make g16-synth`, `make g16-place`, `make g16-gds` | release 2.0's sources (revision 2 and g16/*.patch), and its flow in `build/gnateater_g16/` with the derivative's own macro, global route and ECO scripts |
+| `make g16-views`, `make g16-signoff` | release 2.0's hand-off views, and its own scripts, saturation bench and `signoff run signoff/gnateater_g16.toml` |
+| `make units`, `make units-bad` | cells by unit at 8 and 16 groups, and the count stopping on a cell of no unit |
 | `make picture-final` | the picture of the final placement: macros with their pin edges, cells and the clock trunk |
 
 A stage is redone when the content of its inputs changes. `build/` should be a link to a folder outside the
@@ -134,12 +158,19 @@ The project needs the `signoff` command, which is its sign-off: only SIGNOFF PAS
 needs Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, rumur (Debian) and the IHP SG13G2
 kit in `$PDK_ROOT`.
 
+The installed OpenROAD's global router keeps the `-congestion_report_file` name as a pointer and writes the
+report at the next route's start. A name built in the call has been freed by then, so the report is
+written under whatever that memory holds, often in the working folder (runs/incremental_route_report.rst).
+The workaround is to keep the name in a variable that lives for the whole session, as
+flow/route_report_names.tcl does for the derivative's routing stages.
+
 ## Documents
 
 - doc/plan.rst: the specification, with floorplan and clocking
-- doc/interface.rst: ports and registers, for both revisions
+- doc/interface.rst: ports and registers, for both revisions and the 16-group derivative
 - doc/design_review.rst: review findings and the tests that cover them
 - doc/model.rst: the Murphi models
 - doc/test.rst: scan chains, TAP instructions and BIST
 - doc/integration.rst: pins, supply taps, clock entry, port budgets, resets and test modes for the chip team
-- runs/: run records and the runs table (runs/runs.csv); runs/eco_1_1.rst records the ECO
+- runs/: run records and the runs table (runs/runs.csv); runs/eco_1_1.rst records the ECO, and
+  runs/g16_flow.rst and runs/g16_bench.rst the derivative
