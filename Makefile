@@ -420,6 +420,7 @@ G16_PATCHES := $(ECO_PATCHES) g16/rtl.patch g16/tb.patch
 G16_THREADS ?= 7
 G16_SCRIPTS := SCRIPT_macros=flow/g16_macros.tcl SOURCES_macros=flow/macros.tcl \
   SCRIPT_groute=flow/g16_groute.tcl SOURCES_groute=flow/route_report_names.tcl \
+  SCRIPT_droute=flow/g16_droute.tcl SOURCES_droute=flow/route_report_names.tcl \
   SCRIPT_eco=flow/g16_eco.tcl SOURCES_eco=flow/route_report_names.tcl
 G16_MAKE = $(MAKE) DESIGN=$(G16_DESIGN) OUT=$(G16_OUT) THREADS=$(G16_THREADS) $(G16_SCRIPTS)
 
