@@ -470,3 +470,45 @@ These figures are estimates or were not checked:
 * ``make views`` on final_10 read every view back in a fresh session and reported a port's arrival, and
   ``flow/check_abstract.tcl`` passed the abstract LEF on its outline, signal pins, supply pins,
   obstructions and the empty TopMetal2.
+
+Release 2.0 at 16 groups
+========================
+
+Release 2.0 is the same design at 16 groups and 256 queues, in a larger outline of its own. Its ports,
+modes, TAP, IDCODE, instructions and register formats are those above, and so are the port budgets and
+resets. This section gives what differs, from the final database of run g16_d, its sign-off run so_g16_d
+and our scripts on it. Release 2.0 is not signed off (README, Status), so these figures describe the best
+routed database so far.
+
+The die of g16_d is 2,855.04 x 1,912.68 um, with the core inset as in release 1.0.1 by 10.08 um on the west
+and east and 11.34 um on the north and south. The west and east pins keep their order and move north by
+37.8 um with the bank block, and the south pins keep their positions. The supply grid has the same layers,
+widths and pitches, and its five taps a rail sit at the same shares of the edges.
+
+.. include:: pin_map_g16.rst
+   :end-before: .. supply taps
+
+The tap currents below are those of sign-off's static IR analysis of so_g16_d at the power of concurrent
+BIST (143.6 mW), where the worst drop was 9.76 mV (0.81%). At 1.25 times that power it is 12.2 mV, 1.02%
+of 1.2 V, against the specification's 24 mV.
+
+.. include:: pin_map_g16.rst
+   :start-after: .. supply taps
+   :end-before: .. top metals
+
+Clock and test
+--------------
+
+The clock enters at the same southwest corner, and the trunk reaches the same regions of the floorplan.
+Our clock script on g16_d read an insertion delay of 2.567 ns at the slow corner and 1.192 ns at the fast
+corner, with skew of 0.387 ns and 0.228 ns over all 8,734 sinks.
+
+The 16 chains hold 542 or 543 flops each, so a load takes 543 shift cycles, 21.72 us at 40 ns. There are
+8,686 scan flops, the TAP's 192 flops on ``tck`` are not scanned, and 99 lockup latches sit where a chain
+changes clock-tree branch (``flow/check_scan.tcl`` on g16_d, longest hop 229.2 um into a lockup latch).
+The scan shift through every chain and the four-state check passed on g16_d's final netlist, the latter
+with ``ID`` 0x474E5402.
+
+BIST runs as in release 1.0.1, since the memories and sequencers are the same. The bench measured 20,511
+cycles from the first access to done read through the TAP (``+test=mbist``, run so_g16_d), and the
+bench's runs, BIST with a planted fault among them, passed on g16_d's final netlist (gatesim, so_g16_d).
