@@ -1896,6 +1896,20 @@ These units belong in the band between the control row and the bank block. The p
 of the head, tail and deficit RAMs in P0, and the queue manager reads and writes the head and tail words.
 The band is also where the larger outline adds room.
 
+Two things of the derivative's own follow from its routed runs (runs/g16_flow.rst):
+
+* The strip south of the control row is kept free of cells east of the south pins, by a soft blockage
+  from the middle of the core to its east edge (flow/g16_macros.tcl). In g16_a, placement put 491 of the
+  512 group rate and burst flops there, south of the deficit RAM, while the buckets that they refill sat
+  north of it. The refill selects one group's rate, burst and bucket in a cycle, and its wires around the
+  RAM left it at -0.312 ns at sign-off (so_g16_d). The western half of the strip still holds the register
+  port, the port shaper and the drop counters beside their pins. The blockage takes 246,000 um2, 4.6% of
+  the core.
+* A macro pin that lies under a TopMetal1 strap can only be reached from the rows next to the macro,
+  because the strap's via stacks take every track of Metal2 to Metal5 in the rows under it. The global
+  route stage moves each tie whose pins it shares a strap with sideways out from under the strap (577
+  ties in g16_d), since one tie three rows up the same strap could not be routed at all (g16_b).
+
 Placement at 16 groups
 ----------------------
 
