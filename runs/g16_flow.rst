@@ -125,3 +125,23 @@ Two fixes followed, each in a script of the derivative's own. The macro stage ke
 the south pins free of cells (flow/g16_macros.tcl), so that the group registers are placed with the
 buckets and the refill. The ECO gives a driver that is already the strongest cell a buf_8 for its loads
 more than 400 um away (flow/g16_eco.tcl).
+
+``g16_e``: the strip kept free
+------------------------------
+
+With the strip east of the south pins blocked, placement read +0.034 ns with ideal clocks (g16_a
+-0.069 ns), the tree +0.056 ns and +0.039 ns hold, and the first global route -5.328 ns (g16_d
+-8.733 ns), with no overflow in any of its three routes. After repair the worst path was the BIST enable
+``u_mbist.bist_active`` to the egress's output words (-0.305 ns, TNS -5.639 ns), whose reroute after hold
+repair had lengthened it. Repair before that reroute had read +0.017 ns.
+
+The detailed route stage then stopped in its first antenna repair, after 624 diodes:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 624 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The released stage does not let that incremental route leave congestion, which the ECO's antenna rounds
+do (``grt::set_allow_congestion 1``), and the detailed route that follows clears it. flow/g16_droute.tcl
+is the released stage with that setting, and the run went on from the detailed route.
