@@ -11,13 +11,12 @@ detailed_route -verbose 1 \
   -output_drc $reports/droute_drc.rpt -drc_report_iter_step 10
 
 # ANTENNAS
-# A repair moves diodes into place, and each round costs another routing pass, so there are at most
-# two.
-# The diodes' incremental route stopped run g16_e with GRT-0232 (congestion too high) after 624 diodes,
-# so it may leave congestion, which the detailed route that follows clears, as in the ECO's rounds.
-for {set round 0} {$round < 2 && [check_antennas -report_file $reports/droute_antennas.txt]} {incr round} {
+# A repair moves diodes into place, and each round costs another routing pass. In run g16_e the second iteration of the first repair stopped with GRT-0232 (congestion too high), after
+# 624 diodes and then 8, with congestion allowed or not. Each repair therefore runs one iteration, as in the
+# ECO's rounds, and the detailed route between repairs clears what it left.
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/droute_antennas.txt]} {incr round} {
   grt::set_allow_congestion 1
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_route -verbose 1 \
     -output_drc $reports/droute_drc.rpt
 }
