@@ -145,3 +145,33 @@ The detailed route stage then stopped in its first antenna repair, after 624 dio
 The released stage does not let that incremental route leave congestion, which the ECO's antenna rounds
 do (``grt::set_allow_congestion 1``), and the detailed route that follows clears it. flow/g16_droute.tcl
 is the released stage with that setting, and the run went on from the detailed route.
+
+The second attempt, with congestion allowed, stopped at the same point with the same error, in the
+second iteration of the first repair (624 diodes, then 8). flow/g16_droute.tcl now repairs one iteration
+a round, as the ECO does, for up to three rounds, with a detailed route after each. That third attempt
+started from the global route of g16_e and had not ended when this record was written, so g16_e has no
+routed database yet.
+
+Our scripts on g16_d
+--------------------
+
+Run with ``make GIVEN_DB=1 DESIGN=g16/design.json OUT=build/gnateater_g16`` on g16_d's final database
+(``clock-report``, ``check-scan``, ``scan-shift``, ``xcheck`` with ``XCHECK_ID=474E5402``, ``power``), and
+``tests/saturation/run.sh`` on its final netlist:
+
+.. code-block:: text
+
+   insertion_ns 2.567 (limit 3.000) at u_tail_ram.a_rdata[15]_reg/CLK rise       (slow)
+   skew_ns 0.387 (limit 0.600)
+   insertion_ns 1.192 (limit 3.000) at u_ingress.snap_limit[3]_reg/CLK rise      (fast)
+   skew_ns 0.228 (limit 0.600)
+   check_scan: every rule passed on build/gnateater_g16/final.odb
+   SCAN SHIFT PASS: 16 chains of up to 543 flops, 607 shifts
+   XCHECK PASS: s_axis_tready, m_axis_tvalid, csr_ack, jtag_tdo and scan_out known after reset and flush
+   BIST     +test=mbist     4481.0 to 55681.0     mbist        145.02      0.0204      65.56    145.04
+   traffic  +test=workload  15681.0 to 377801.0   func         104.01      0.0207      21.99    104.03
+   PASS: BIST is 1.39 times traffic, and sign-off's power and IR checks run on it
+   SATURATION PASS
+
+The four-state check passed on the synthesized netlist as well. The worst extracted path of each mode of
+so_g16_d is in runs/paths_so_g16_d.txt (``make path-excerpts``).

@@ -25,8 +25,8 @@ and release 2.0's pictures are under Status.
 
 Release 1.0.1 is release 1.0 rebuilt from the clock tree stage on, after release 1.0 was found 10 ps over
 the skew limit. Release 1.1 is built from 1.0.1 by the ECO. Release 2.0's figures are those of its best
-routed database so far, g16_d (commit a1c024e), and of
-its sign-off run so_g16_d; it is not signed off. Each figure names its run: the final
+routed database so far, g16_d (commit a1c024e), of its sign-off run so_g16_d and of our scripts on it; it
+is not signed off. Each figure names its run: the final
 databases are final_10 (release 1.0.1) and eco1_n (release 1.1); the sign-off runs are record_101 and
 release_1_0_1 (`signoff run --release`, commit 9636dec) for release 1.0.1, and release_1_1 (`signoff run
 --release`, commit b4bb34e) for release 1.1. The clean rebuild of both, one uninterrupted `make signoff`
@@ -38,14 +38,14 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
 | setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (release_1_0_1) | +0.219 ns (release_1_1) | -0.312 ns in func, capture and mbist; shift +0.930 ns (so_g16_d) |
 | hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (release_1_0_1) | +0.047 ns (release_1_1) | +0.043 ns (so_g16_d) |
 | slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (release_1_0_1) | 37 of 37 items passed (release_1_1) | 29 of 37 items passed, 6 pins over the slew limit (so_g16_d) |
-| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | 2.503 ns slow, 1.208 ns fast (eco1_n) | not run on the final database; 2.548 ns slow, 1.091 ns fast at the tree (g16_a, placement estimate) |
-| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | 0.413 ns slow, 0.304 ns fast (eco1_n) | not run on the final database; 0.212 ns slow, 0.105 ns fast at the tree (g16_a) |
+| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | 2.503 ns slow, 1.208 ns fast (eco1_n) | 2.567 ns slow, 1.192 ns fast (g16_d) |
+| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | 0.413 ns slow, 0.304 ns fast (eco1_n) | 0.387 ns slow, 0.228 ns fast (g16_d) |
 | static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | 0.706% at 135.48 mW (release_1_1) | 0.81% at 143.59 mW (so_g16_d) |
-| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | BIST, 136.80 mW against 95.71 mW (eco1_n) | not run |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | the same chains, check-scan PASS (eco1_n) | 234.5 um; 16 chains of 542 or 543 flops, 99 lockup latches (g16_a, placed) |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | SCAN SHIFT PASS, XCHECK PASS with ID 0x474E5402 (eco1_n) | not run |
+| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | BIST, 136.80 mW against 95.71 mW (eco1_n) | BIST, 145.04 mW against 104.03 mW (g16_d) |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | the same chains, check-scan PASS (eco1_n) | 229.2 um; 16 chains of 542 or 543 flops, 99 lockup latches, check-scan PASS (g16_d) |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | SCAN SHIFT PASS, XCHECK PASS with ID 0x474E5402 (eco1_n) | SCAN SHIFT PASS (607 shifts), XCHECK PASS with ID 0x474E5402 (g16_d) |
 | BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | gatesim 24 of 24 (release_1_1) | gatesim 24 of 24 (so_g16_d) |
-| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the RTL, the resynthesized and the final netlist (eco1_n) | SATURATION PASS on the RTL (g16v) and the synthesized netlist; the final netlist not run |
+| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the RTL, the resynthesized and the final netlist (eco1_n) | SATURATION PASS on the RTL (g16v), the synthesized and the final netlist (g16_d) |
 | DRC, LVS, routing, antennas | no marker, match | passed (record_101) | passed (release_1_1) | passed (so_g16_d) |
 | equivalence and RTL comparison | pass | passed (record_101) | passed (release_1_1) | passed (so_g16_d) |
 | ECO size: cells moved, added, removed, resized; nets rerouted | 0; at most 1,248; 510; -; at most 4,346 | | 0; 1,235; 510; 0; 2,334 (release_1_1) |  |
@@ -79,9 +79,15 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
 - Release 2.0 is not signed off. Its best routed database, g16_d, failed sign-off (so_g16_d) on setup
   (-0.312 ns on the scheduler's bucket refill), on six pins over the slew limit on one BIST address net,
   and on the record check, which wants the figures of a `--record` run. The other 28 checks passed, DRC,
-  LVS, IR and gatesim among them. signoff/pending lists the three, and runs/g16_flow.rst records the runs
-  and the two fixes that followed (a free strip east of the south pins, and a buffer for a strongest
-  driver's far loads in the ECO), which run g16_e carries.
+  LVS, IR and gatesim among them, and every own script passed on g16_d's final netlist (clock, scan
+  check, scan shift, four-state check, power and the saturation bench). signoff/pending lists the three,
+  and runs/g16_flow.rst records the runs. Two fixes followed in scripts of the derivative's own: a strip
+  kept free east of the south pins, so that the group registers sit with the buckets that they refill,
+  and a buffer for the far loads of a driver that the ECO cannot make stronger. Run g16_e carries them. Its
+  placement and first global route read better than g16_d's, but its detailed route stage stopped twice in
+  the first antenna repair (GRT-0232), and a third attempt, one repair iteration a round, had not ended
+  when this was written. The derivative's worst extracted paths of so_g16_d are in
+  runs/paths_so_g16_d.txt. No `make signoff` from a clean checkout has run with the derivative in it.
 - CI (`.ci/run`) passed on a fresh clone of commit e851b4f with an empty HOME and build folder: 15 steps,
   983 s (run ci_12). It now also runs the derivative's lock, design and bench, its saturation bench and its
   coverage (about 2 min 10 s here on 4 cores). The derivative's mutants, faults and placement run only in
