@@ -444,3 +444,9 @@ derivative's RTL (run g16v/bench_new and the runs beside it in the record of the
 runs pass, coverage is 99.855% of lines and 99.691% of branches, and the mutants check catches 29 of 30
 and 20 of 20 in control logic, with mutant 9 the equivalent one above. Mutant 24 of that draw, which the
 released bench let through in the copy for queue 179, fails in admission.
+
+On g16_d's final database the 16 chains hold 542 or 543 flops, 8,686 scan flops in all, with 99 lockup
+latches and a longest hop of 229.2 um into a lockup latch (``flow/check_scan.tcl``). The scan shift
+through every chain (607 shifts) and the four-state check after reset passed on its final netlist, and
+the bench's BIST runs passed on it in sign-off's gatesim (so_g16_d), with 20,511 cycles from the first
+access to done. The TAP, its instructions and the BIST are those of release 1.1.
