@@ -88,10 +88,11 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
   the first antenna repair (GRT-0232), and a third attempt, one repair iteration a round, had not ended
   when this was written. The derivative's worst extracted paths of so_g16_d are in
   runs/paths_so_g16_d.txt. No `make signoff` from a clean checkout has run with the derivative in it.
-- CI (`.ci/run`) passed on a fresh clone of commit e851b4f with an empty HOME and build folder: 15 steps,
-  983 s (run ci_12). It now also runs the derivative's lock, design and bench, its saturation bench and its
-  coverage (about 2 min 10 s here on 4 cores). The derivative's mutants, faults and placement run only in
-  `make signoff`.
+- CI (`.ci/run`) passed on a fresh clone of commit 9b0157e with an empty HOME and build folder: 19 steps,
+  1,186 s, beside the derivative's detailed route on 8 threads (run ci_13). Beside the released steps it
+  runs the derivative's lock, design and bench, its saturation bench and its coverage. The derivative's
+  mutants, faults and placement run only in `make signoff`. The clone had no locked limits beside it,
+  so its lock check was not applicable there.
 
 ![ECO placement](runs/eco_1_1.png)
 
