@@ -149,8 +149,11 @@ is the released stage with that setting, and the run went on from the detailed r
 The second attempt, with congestion allowed, stopped at the same point with the same error, in the
 second iteration of the first repair (624 diodes, then 8). flow/g16_droute.tcl now repairs one iteration
 a round, as the ECO does, for up to three rounds, with a detailed route after each. That third attempt
-started from the global route of g16_e and had not ended when this record was written, so g16_e has no
-routed database yet.
+started from the global route of g16_e and ended with a routed database. Its rounds left 241, 29, 4 and
+then 1 net over the antenna ratio (624, 68 and 10 diodes), and the last one is left to the ECO's antenna
+rounds. On global-route parasitics the routed database reads setup -0.284 ns (TNS -4.675 ns) and hold
+-0.037 ns, against -0.551 ns and -0.151 ns for g16_d. Its ECO stage had started, and had not ended, when
+this record was written.
 
 Our scripts on g16_d
 --------------------

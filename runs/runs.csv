@@ -79,3 +79,4 @@ g16_d,groute,-0.557,-0.936,0.001,0,,1180002,70639,g16_flow.rst
 g16_d,eco,-0.530,-4.415,0.020,0,,1185436,71486,g16_flow.rst
 g16_d,signoff,-0.312,-1.245,0.043,0,0,1185436,71486,g16_flow.rst
 g16_e,groute,-0.305,-5.639,0.030,0,,1174457,70163,g16_flow.rst
+g16_e,droute,-0.284,-4.675,-0.037,0,0,1178279,70865,g16_flow.rst

@@ -85,8 +85,9 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
   kept free east of the south pins, so that the group registers sit with the buckets that they refill,
   and a buffer for the far loads of a driver that the ECO cannot make stronger. Run g16_e carries them. Its
   placement and first global route read better than g16_d's, but its detailed route stage stopped twice in
-  the first antenna repair (GRT-0232), and a third attempt, one repair iteration a round, had not ended
-  when this was written. The derivative's worst extracted paths of so_g16_d are in
+  the first antenna repair (GRT-0232). A third attempt, one repair iteration a round, routed it (setup
+  -0.284 ns on global-route parasitics against g16_d's -0.551 ns), and its ECO had not ended when this was
+  written. The derivative's worst extracted paths of so_g16_d are in
   runs/paths_so_g16_d.txt. No `make signoff` from a clean checkout has run with the derivative in it.
 - CI (`.ci/run`) passed on a fresh clone of commit 9b0157e with an empty HOME and build folder: 19 steps,
   1,186 s, beside the derivative's detailed route on 8 threads (run ci_13). Beside the released steps it
