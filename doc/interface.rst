@@ -267,8 +267,9 @@ A dropped frame is taken at full rate, with ``s_axis_tready`` high, and discarde
 its counter.
 
 A frame whose 9,216th byte is not in its last beat is overlength. It is closed after its 9,216th byte and
-marked aborted, its remaining beats are taken and discarded, and ``OVERLENGTH`` counts it. On egress the
-aborted frame ends with a CRC that can never check and its TUSER error bit set, as for any aborted frame.
+marked aborted, its remaining beats are taken and discarded, and ``OVERLENGTH`` counts it. An overlength frame
+that admission drops is counted by its drop counter only. On egress the aborted frame ends with a CRC that can
+never check and its TUSER error bit set, as for any aborted frame.
 
 Flow control
 ------------
@@ -278,8 +279,8 @@ reset, and while BIST owns the memories. It is also low for a few cycles at a ti
 written in whole cells, one per 4-cycle slot. A frame of n bytes takes ceil(n / 32) cells, and the ingress
 sustains one cell per slot (6.4 Gb/s of cells), so a cell that ends early still takes a whole slot.
 
-If the free list is ever empty, ``s_axis_tready`` is held low until a cell is released. Admission keeps this
-from happening in normal operation.
+When the free list is empty, as after an express frame of 288 cells admitted with 288 cells free, the next
+frame is taken at full rate and dropped by the free-cell check.
 
 Egress stream
 =============
@@ -305,9 +306,10 @@ happens:
 * in a preemptable fragment that has sent 64 data bytes while the frame's end has not yet reached the
   egress. If an express frame waits, beats are held until 64 more bytes of the frame, or its end, have
   arrived, and the fragment is then cut or finished. Otherwise, while more of the frame can still be read,
-  a beat is sent only when 64 more bytes of the frame have arrived behind it. A preemptable frame that
-  starts from an idle egress and is read at one cell per slot therefore pauses for 8 cycles after its
-  eighth beat (derived in the specification, Selection and cuts),
+  a beat is sent only when 64 more bytes of the frame have arrived behind it. A stored preemptable frame
+  that starts from an idle egress and is read at one cell per slot therefore pauses for 8 cycles after its
+  eighth beat (derived in the specification, Selection and cuts). A frame sent while it still arrives can
+  pause elsewhere,
 * for one cycle before the last beat of an aborted frame (see `Aborted frames`_).
 
 .. list-table:: ``m_axis_tuser``
@@ -329,13 +331,13 @@ happens:
      - final: 1 on the beat with ``m_axis_tlast`` when the fragment ends with the frame's FCS (or the bad CRC
        of an aborted frame), 0 when it ends with an mCRC, and 0 on every other beat
    * - 7
-     - error: 1 on the beat with ``m_axis_tlast`` when the frame was aborted at ingress, and 0 on every
-       other beat
+     - error: 1 on the last beat of an aborted frame (of its final fragment when it was cut), and 0 on
+       every other beat, mCRC beats included
 
 Bits 5:0 are constant over a fragment, so the framer can build the SMD from the first beat. Bits 7:6 are
 valid only with ``m_axis_tlast``, because a cut or an abort is decided while the fragment is being sent. An
-express frame has kind 0 and counts 0. A preemptable frame that is not cut goes out as one start fragment
-with final set on its last beat.
+express frame has kind 0 and counts 0, and final set on its last beat. A preemptable frame that is not
+cut goes out as one start fragment with final set on its last beat.
 
 Preemption
 ----------
@@ -403,7 +405,8 @@ channel that the queue needs is free and, for a preemptable queue, its group's b
   frame, a positive deficit is cleared and a negative one is kept.
 * Across groups, a preemptable frame starts in the next group in round-robin order that has an eligible
   queue. The round-robin pointer moves past the chosen group at each frame start, while each group's
-  current queue keeps its turn across frames.
+  current queue keeps its turn across frames. After a core reset the round robin over groups starts at
+  group 0, and within each group at queue 1, with queue 0 last.
 * A preemptable frame can start only in a group whose bucket is not negative. A started frame continues to
   its end, and every cell is charged to the bucket, which can go negative and then delays the group's next
   frame. Each bucket is refilled by ``GROUP_RATE`` every 256 cycles and capped at ``GROUP_BURST``.
@@ -412,8 +415,8 @@ channel that the queue needs is free and, for a preemptable queue, its group's b
 
 A frame that arrives at an empty, eligible queue, with gapless ingress and ``m_axis_tready`` high, starts on
 egress within 16 cycles. The count runs from the edge that transfers the frame's first ingress beat to the
-edge that transfers its first egress beat. For an express frame the channel is free when no preemptable
-fragment is below its 64 bytes.
+edge that transfers its first egress beat. The bound holds while no other frame is open or waiting on either
+channel. An express frame that meets an open preemptable fragment waits as given below.
 
 An express frame that arrives while a preemptable fragment is open waits until the fragment has 64 data bytes
 and 64 more bytes of the frame have reached the egress, and the fragment is then cut. When fewer than 64 bytes
@@ -421,13 +424,14 @@ of the frame are left after that, the frame is finished instead, and the express
 a ready framer and the preemptable frame already in its queue, the express frame's first egress beat comes at
 most 34 cycles after its first ingress beat, counted as above.
 
-The exception is a preemptable frame of 121 to 127 bytes. It cannot be cut, because either fragment would be
-under 64 bytes, so an express frame that arrives just after it starts waits for all 16 of its beats. Its first
-egress beat then comes at most 41 cycles after its first ingress beat. That is the 34 cycles of a cut, plus
-the eight beats that the cut would have left for later, less the mCRC beat that it would have taken. No other
-frame gives a longer wait. Both bounds are derived in the specification (Express wait) and hold while the
-preemptable queue stays eligible and port credit remains. If the rest of the preemptable frame has not reached
-the ingress yet, the wait lasts until 64 more bytes of it, or its end, have.
+The exception is a preemptable frame under 128 bytes, which is never cut, so an express frame that arrives
+just after it starts waits for all of it. A frame of 121 to 127 bytes cannot be cut because either fragment
+would be under 64 bytes, and the express frame waits for all 16 of its beats. Its first egress beat then comes
+at most 41 cycles after its first ingress beat. That is the 34 cycles of a cut, plus the eight beats that the
+cut would have left for later, less the mCRC beat that it would have taken. No other frame gives a longer
+wait. Both bounds are derived in the specification (Express wait) and hold while the preemptable queue stays
+eligible and port credit remains. If the rest of the preemptable frame has not reached the ingress yet, the
+wait lasts until 64 more bytes of it, or its end, have.
 
 The block sends one cell per slot, 6.4 Gb/s of cells, on either channel alone. The bench measured 6.400 Gb/s
 on each (``+test=workload`` at commit 89ba01a).
@@ -459,11 +463,30 @@ wide, and ``csr_addr`` is the register's number.
 #. The block sees ``csr_req`` low and drops ``csr_ack``. The host may raise ``csr_req`` again only after it
    has seen ``csr_ack`` low.
 
-``csr_ack`` and ``csr_rdata`` come straight from flops. An access to ``ID``, ``CONTROL``, ``STATUS``,
-``EXPRESS_RESERVE`` or a drop counter takes about nine ``reg_clk`` periods from the rise of ``csr_req`` to
-the fall of ``csr_ack``. Other registers held in flops take the same time, and ``QUEUE_QUANTUM``,
-``QUEUE_LIMIT`` and ``QUEUE_LENGTH`` add at most nine ``clk`` cycles, because they wait for their slot phase.
-These times are derived from the handshake's flops, for a host that answers in the next cycle.
+``csr_ack`` and ``csr_rdata`` come straight from flops. With a host that answers in the next cycle, an
+access takes at most the times below from the rise of ``csr_req`` to the fall of ``csr_ack``, with the
+``reg_clk`` period at 40 ns and ``clk`` at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - registers
+     - answered by the core
+     - ``reg_clk`` periods
+   * - every register held in flops
+     - 2 ``clk`` cycles after the request
+     - 8
+   * - ``QUEUE_QUANTUM``, ``QUEUE_LIMIT``, ``QUEUE_LENGTH``
+     - 9 ``clk`` cycles after the request
+     - 10
+
+The front end takes ``csr_req`` at the first ``reg_clk`` edge. The core side sees the request two or three
+``clk`` edges later, and sets ``done`` one cycle after the register answers. ``done`` therefore rises at most
+70 ns after the first edge for a flop register, and at most 140 ns after it for a RAM-held one. ``csr_ack``
+rises at the second or third ``reg_clk`` edge after the edge that first samples ``done``. The host drops
+``csr_req`` one period later, and ``csr_ack`` falls at the next edge. The third edge of each synchronizer
+allows for one late resolution.
 
 A write is in effect in the core by the time ``csr_ack`` rises. A read returns a value that the register
 held at some time between the rise of ``csr_req`` and the rise of ``csr_ack``. The block does not raise
@@ -700,7 +723,8 @@ specification.
 
 A transfer offered in the first cycle after a reset ends is held off by its port until the logic behind it
 is ready, and then completes. An ingress frame waits for the end of the initialization pass. On egress a
-fragment cut short by ``rst_n`` ends without ``m_axis_tlast``, and the framer must drop it.
+fragment cut short by ``rst_n`` ends without ``m_axis_tlast``, and the framer must drop it. After ``rst_n``
+the next beat on ``s_axis`` starts a frame, so the source must abandon a frame that the reset cut.
 
 Requests that meet
 ==================
@@ -754,9 +778,10 @@ seen, but nothing is lost, torn or counted twice.
    * - ``trst_n`` during a TAP shift
      - The shift is abandoned and no DR is updated.
    * - BIST started while traffic runs
-     - ``s_axis_tready`` falls and stays low. A beat already presented on ``m_axis_*`` is held until it is
-       transferred, and then the egress sends nothing more. Frames in progress on either stream are left
-       unfinished and every stored frame is lost. The block returns to traffic only through ``rst_n``.
+     - ``s_axis_tready`` falls and stays low. The beats in the output register and its spare entry, at most
+       two, are still delivered, and then the egress sends nothing more. Frames in progress on either stream
+       are left unfinished and every stored frame is lost. The block returns to traffic only through
+       ``rst_n``.
 
 Release 2.0 at 16 groups
 ========================

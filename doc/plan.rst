@@ -1126,8 +1126,7 @@ cycles bounds the wait of any express frame, and the interface note states both 
 
 The bounds assume that the preemptable queue stays eligible and that port credit remains. If the rest of the
 preemptable frame has not arrived at ingress yet, the hold lasts until 64 more bytes of it, or its end, have.
-The 16-cycle cut-through goal does not apply here, because the express frame is not eligible while a fragment
-is below 64 bytes.
+The 16-cycle cut-through goal does not apply while a preemptable fragment is open.
 
 The bench's own case, an express frame that finds a continuation fragment just started, measured 20 cycles
 (``express_wait_cycles``, ``+test=latency`` at commit 89ba01a). That is not the worst case above.
