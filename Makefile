@@ -29,7 +29,14 @@ test:
 # A given database (GIVEN_DB=1, OUT its folder) is only read: the views, reports and own scripts then
 # run on it, and no stage is built. The ECO's targets use this.
 COMMON := flow/kit.tcl flow/layer_rc.tcl flow/common.tcl flow/key
-CONSTRAINTS := constraints/clocks.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl
+# A design can give the flow constraint files of its own (FLOW_SDC), which then enter its stage keys.
+FLOW_SDC ?= constraints/clocks.sdc constraints/interfaces.sdc
+export FLOW_SDC
+
+# The folder of the mode constraints that the views, reports and power scripts read.
+MODE_SDC ?= constraints
+export MODE_SDC
+CONSTRAINTS := $(FLOW_SDC) /opt/signoff/sdc.tcl
 
 ifndef GIVEN_DB
 # STAGE KEYS
@@ -416,13 +423,15 @@ endif
 G16_OUT := build/gnateater_g16
 G16_SRC := $(G16_OUT)/src
 G16_DESIGN := g16/design.json
-G16_PATCHES := $(ECO_PATCHES) g16/rtl.patch g16/tb.patch
+G16_PATCHES := $(ECO_PATCHES) eco/csr_accept.patch g16/rtl.patch g16/tb.patch
 G16_THREADS ?= 7
 G16_SCRIPTS := SCRIPT_macros=flow/g16_macros.tcl SOURCES_macros=flow/macros.tcl \
   SCRIPT_groute=flow/g16_groute.tcl SOURCES_groute=flow/route_report_names.tcl \
   SCRIPT_droute=flow/g16_droute.tcl SOURCES_droute=flow/route_report_names.tcl \
   SCRIPT_eco=flow/g16_eco.tcl SOURCES_eco=flow/route_report_names.tcl
-G16_MAKE = $(MAKE) DESIGN=$(G16_DESIGN) OUT=$(G16_OUT) THREADS=$(G16_THREADS) $(G16_SCRIPTS)
+G16_SDC := FLOW_SDC="constraints/tester_clock/flow.sdc constraints/clocks.sdc constraints/tester_clock/interfaces.sdc" \
+  MODE_SDC=constraints/tester_clock
+G16_MAKE = $(MAKE) DESIGN=$(G16_DESIGN) OUT=$(G16_OUT) THREADS=$(G16_THREADS) $(G16_SCRIPTS) $(G16_SDC)
 
 .PHONY: g16-src g16-synth g16-place g16-gds
 
@@ -472,6 +481,67 @@ g16-own: g16-views
 g16-picture: g16-gds
 	$(G16_MAKE) picture-final
 endif
+
+# RELEASES 1.0.2 AND 1.1.1: THE REGISTER PORT MEND
+# Releases 1.0.1 and 1.1 with eco/csr_accept.patch, laid out anew as designs of their own by the released
+# stage scripts, with the constraints in which shift and capture take reg_clk from the tester's clock.
+# Each builds in its own folder from a patched copy of the released sources, on the released thread count.
+MEND_SDC := FLOW_SDC="constraints/tester_clock/flow.sdc constraints/clocks.sdc constraints/tester_clock/interfaces.sdc" \
+  MODE_SDC=constraints/tester_clock
+V102_PATCHES := eco/csr_accept.patch
+V111_PATCHES := $(ECO_PATCHES) eco/csr_accept.patch
+
+# mended_design NAME PATCHES ID: the sources, stages, views, sign-off and own scripts of one design.
+define mended_design
+$(1)_OUT := build/gnateater_$(1)
+$(1)_MAKE = $$(MAKE) DESIGN=$(1)/design.json OUT=build/gnateater_$(1) $$(MEND_SDC)
+
+.PHONY: $(1)-src $(1)-synth $(1)-place $(1)-gds $(1)-views $(1)-signoff $(1)-checks $(1)-own $(1)-picture
+
+ifndef GIVEN_DB
+build/gnateater_$(1)/src.key: FORCE
+	@mkdir -p build/gnateater_$(1)/reports build/gnateater_$(1)/logs
+	@flow/key $$@ $$(ECO_SOURCES) $(2)
+
+build/gnateater_$(1)/src/applied: build/gnateater_$(1)/src.key
+	rm -rf build/gnateater_$(1)/src
+	mkdir -p build/gnateater_$(1)/src
+	cp -r rtl tb model build/gnateater_$(1)/src/
+	for patch in $(2); do patch --quiet --batch -p1 -d build/gnateater_$(1)/src < $$$$patch || exit 1; done
+	touch $$@
+
+$(1)-src: build/gnateater_$(1)/src/applied
+
+$(1)-synth $(1)-place $(1)-gds: $(1)-%: $(1)-src
+	$$($(1)_MAKE) $$*
+
+$(1)-views: $(1)-gds
+	$$($(1)_MAKE) views
+
+$(1)-signoff: $(1)-gds
+	$$(MAKE) -j2 $(1)-checks $(1)-own
+
+$(1)-checks: $(1)-gds
+	signoff run signoff/gnateater_$(1).toml
+
+$(1)-own: $(1)-views
+	$$($(1)_MAKE) clock-report CLOCK_STAGE=final
+	XCHECK_ID=$(3) $$($(1)_MAKE) check-scan scan-shift xcheck SCAN_STAGE=final
+	POWER_DESIGN=$(1)/design.json $$($(1)_MAKE) power POWER_STAGE=final POWER_FOLDER=build/power/$(1)
+
+$(1)-picture: $(1)-gds
+	$$($(1)_MAKE) picture-final
+endif
+endef
+
+$(eval $(call mended_design,v102,$(V102_PATCHES),474E5401))
+$(eval $(call mended_design,v111,$(V111_PATCHES),474E5402))
+
+# The register port mend also runs the saturation bench on release 1.1.1's netlists.
+.PHONY: v111-saturation
+v111-saturation: v111-gds
+	tests/saturation/run.sh build/gnateater_v111/synth.v build/gnateater_v111/saturation_synth build/gnateater_v111/src
+	tests/saturation/run.sh build/gnateater_v111/final.v build/gnateater_v111/saturation_final build/gnateater_v111/src
 
 # CELLS BY UNIT
 # Revision 2 at 8 and 16 groups, each unit of the top kept as a module through mapping, with scan

@@ -1180,6 +1180,13 @@ reach the host after the core reset had undone the access. The release needs no 
 ``reg_clk``, because ``done`` stays low through the initialization pass, so these flops and their inputs are
 all 0 when the reset ends.
 
+Acceptance reads ``done`` through a second ``sync_bit``, ``u_done_accept_sync``, which only ``reg_rst_n``
+clears. The core reset can fall at any time in a ``reg_clk`` cycle, and an asynchronous clear of a
+synchronizer that acceptance reads would move the load enable of ``active``, ``request`` and the held fields
+between edges, so that some of the held bits could take a new request and the rest keep the old one. The two
+``done`` synchronizers can differ by one edge while ``done`` falls, which acceptance allows for, because a
+request taken at one edge is answered no earlier than the next, when the answering copy has caught up.
+
 .. list-table:: Crossings of the register port
    :header-rows: 1
    :widths: 32 12 12 44
@@ -1203,7 +1210,7 @@ all 0 when the reset ends.
    * - ``done``
      - ``clk``
      - ``reg_clk``
-     - ``sync_bit`` ``u_done_sync``
+     - ``sync_bit`` ``u_done_sync``, which answers, and ``u_done_accept_sync``, which acceptance reads
    * - ``response``
      - ``clk``
      - ``reg_clk``
@@ -1406,10 +1413,13 @@ Clocks, resets and modes
      - 50 ns
      - TAP, not scanned
 
-The three clocks are asynchronous. Every crossing goes through a ``sync_bit`` or through a handshake whose
-data is held stable. In the constraints each crossing is bounded by ``set_max_delay -ignore_clock_latency``
-with ``set_false_path -hold``, never by clock groups. Clock uncertainty is 0.3 ns for setup and 50 ps for
-hold.
+In functional use the three clocks are asynchronous. Every crossing goes through a ``sync_bit`` or through a
+handshake whose data is held stable. In the constraints each crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``, never by clock groups. In shift and capture the tester
+pulses ``clk`` and ``reg_clk`` from one tester clock, so there the paths between the two keep their setup and
+hold checks from edge to edge, and only the crossings with ``tck`` keep the bound. The flow times ``clk`` and
+``reg_clk`` in the same way, so that it repairs hold on those paths. Clock uncertainty is 0.3 ns for setup and
+50 ps for hold.
 
 .. list-table::
    :header-rows: 1
@@ -1423,7 +1433,7 @@ hold.
      - test mode 0, scan enable 0, BIST off
    * - ``shift``
      - 40 ns
-     - test mode 1, scan enable 1
+     - test mode 1, with scan enable free, so that its paths and the functional paths are timed at 40 ns
    * - ``capture``
      - 10 ns
      - test mode 1, scan enable 0

@@ -20,7 +20,8 @@ foreach lib [concat $cell_lib($corner) $sram_libs($corner)] {
 read_db $out/$stage.odb
 set_layer_parasitics $corner
 set ::clock_tree_built 1
-source constraints/func.sdc
+set mode_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints"}]
+source $mode_sdc/func.sdc
 
 file mkdir $out/reports
 

@@ -26,6 +26,14 @@ proc set_wire_parasitics {} {
   set_layer_parasitics $corner_names
 }
 
+# The flow's constraint files, from FLOW_SDC where a design names its own.
+proc flow_constraints {} {
+  if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+    return $::env(FLOW_SDC)
+  }
+  return {constraints/clocks.sdc constraints/interfaces.sdc}
+}
+
 # The flow uses the functional clocks and budgets with test mode, scan enable and BIST left free, so
 # that shift, capture and BIST paths are placed and repaired along with the functional ones. Sign-off
 # holds them by case analysis, one mode at a time.
@@ -33,8 +41,9 @@ proc read_constraints {} {
   global clk_period
   set clk_period 10.0
   utl::teeStringBegin
-  source constraints/clocks.sdc
-  source constraints/interfaces.sdc
+  foreach sdc [flow_constraints] {
+    source $sdc
+  }
   set log [utl::teeStringEnd]
   if {[regexp {STA-0363|STA-0364|STA-0365|STA-0366|not found} $log]} {
     error "a constraint matches nothing"

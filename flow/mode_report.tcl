@@ -16,7 +16,8 @@ foreach lib [concat $cell_lib($corner) $sram_libs($corner)] {
 read_db $out/$stage.odb
 set_layer_parasitics $corner
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+set mode_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints"}]
+source $mode_sdc/$mode.sdc
 
 # PARASITICS
 # A routed database is extracted, and global routes are read back from the database when it has them.

@@ -14,7 +14,8 @@ foreach lib [concat $cell_lib(typ) $sram_libs(typ)] {
 
 # DESIGN AND MODE
 read_db $::env(POWER_DB)
-source constraints/$::env(POWER_MODE).sdc
+set mode_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints"}]
+source $mode_sdc/$::env(POWER_MODE).sdc
 
 # ACTIVITY
 # Every pin must take its activity from the simulation, since a pin left out would get a guessed one.

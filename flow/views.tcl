@@ -49,7 +49,8 @@ if {$model} {
   proc set_driving_cell {args} {}
 }
 utl::teeStringBegin
-source constraints/$mode.sdc
+set mode_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints"}]
+source $mode_sdc/$mode.sdc
 if {[regexp {STA-0363|STA-0364|STA-0365|STA-0366|not found} [utl::teeStringEnd]]} {
   error "a constraint of mode $mode matches nothing"
 }

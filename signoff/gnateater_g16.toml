@@ -31,19 +31,19 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/tester_clock/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/tester_clock/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/tester_clock/capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["constraints/tester_clock/mbist.sdc"]
 
 # PORTS
 # The specification's budgets bind the functional ports in the functional modes and the scan ports in

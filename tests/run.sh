@@ -37,6 +37,19 @@ step "release 2.0: sign-off lock, design and bench" \
   signoff run signoff/gnateater_g16.toml --only lock,design,bench --out build/ci/g16_bench
 step "release 2.0: saturation bench on the RTL" \
   tests/saturation/run.sh rtl build/gnateater_g16/saturation_rtl build/gnateater_g16/src
+step "release 2.0: register port reset crossing" \
+  tests/reset_crossing/run.sh build/gnateater_g16/src build/ci/reset_crossing
+step "register port reset crossing on the released RTL, which must fail" \
+  tests/reset_crossing/bad.sh . build/ci/reset_crossing_released
+step "releases 1.0.2 and 1.1.1 sources" make v102-src v111-src
+step "release 1.0.2: sign-off lock, design and bench" \
+  signoff run signoff/gnateater_v102.toml --only lock,design,bench --out build/ci/v102_bench
+step "release 1.0.2: register port reset crossing" \
+  tests/reset_crossing/run.sh build/gnateater_v102/src build/ci/v102_reset_crossing
+step "release 1.1.1: sign-off lock, design and bench" \
+  signoff run signoff/gnateater_v111.toml --only lock,design,bench --out build/ci/v111_bench
+step "release 1.1.1: register port reset crossing" \
+  tests/reset_crossing/run.sh build/gnateater_v111/src build/ci/v111_reset_crossing
 step "release 2.0: sign-off coverage" \
   signoff run signoff/gnateater_g16.toml --only coverage --out build/ci/g16_coverage
 step "flow through placement" make place
