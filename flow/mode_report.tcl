@@ -68,3 +68,26 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
   > $out/reports/timing_[string map {/ _} $stage]_${mode}_${corner}.hold.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3 \
   > $out/reports/timing_[string map {/ _} $stage]_${mode}_${corner}.setup.txt
+
+# TESTER CLOCK PATHS
+# In shift and capture the paths between reg_clk and clk, and those from scan_en where it is free, are
+# listed apart at both checks.
+if {$mode in {shift capture}} {
+  set tester_file $out/reports/timing_[string map {/ _} $stage]_${mode}_${corner}.tester.txt
+  close [open $tester_file w]
+  foreach {launch capture} {reg_clk clk clk reg_clk} {
+    foreach check {max min} {
+      set file [open $tester_file a]
+      puts $file "\n$check paths from $launch to $capture"
+      close $file
+      report_checks -path_delay $check -from [get_clocks $launch] -to [get_clocks $capture] -group_path_count 3 \
+        -format end -digits 3 >> $tester_file
+    }
+  }
+  foreach check {max min} {
+    set file [open $tester_file a]
+    puts $file "\n$check path from scan_en"
+    close $file
+    report_checks -path_delay $check -from [get_ports scan_en] -digits 3 >> $tester_file
+  }
+}
