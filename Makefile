@@ -484,17 +484,23 @@ endif
 
 # RELEASES 1.0.2 AND 1.1.1: THE REGISTER PORT MEND
 # Releases 1.0.1 and 1.1 with eco/csr_accept.patch, laid out anew as designs of their own by the released
-# stage scripts, with the constraints in which shift and capture take reg_clk from the tester's clock.
+# stage scripts up to the global route, with the constraints in which shift and capture take reg_clk
+# from the tester's clock.
 # Each builds in its own folder from a patched copy of the released sources, on the released thread count.
 MEND_SDC := FLOW_SDC="constraints/tester_clock/flow.sdc constraints/clocks.sdc constraints/tester_clock/interfaces.sdc" \
   MODE_SDC=constraints/tester_clock
+
+# The detailed route and ECO stages are release 2.0's. The released detailed route stage stopped in its
+# first antenna repair on release 1.1.1 (GRT-0232), as it had on release 2.0.
+MEND_SCRIPTS := SCRIPT_droute=flow/g16_droute.tcl SOURCES_droute=flow/route_report_names.tcl \
+  SCRIPT_eco=flow/g16_eco.tcl SOURCES_eco=flow/route_report_names.tcl
 V102_PATCHES := eco/csr_accept.patch
 V111_PATCHES := $(ECO_PATCHES) eco/csr_accept.patch
 
 # mended_design NAME PATCHES ID: the sources, stages, views, sign-off and own scripts of one design.
 define mended_design
 $(1)_OUT := build/gnateater_$(1)
-$(1)_MAKE = $$(MAKE) DESIGN=$(1)/design.json OUT=build/gnateater_$(1) $$(MEND_SDC)
+$(1)_MAKE = $$(MAKE) DESIGN=$(1)/design.json OUT=build/gnateater_$(1) $$(MEND_SDC) $$(MEND_SCRIPTS)
 
 .PHONY: $(1)-src $(1)-synth $(1)-place $(1)-gds $(1)-views $(1)-signoff $(1)-checks $(1)-own $(1)-picture
 

@@ -2031,10 +2031,10 @@ routing has 0.45 ns of the limit left where the aim keeps 0.5 ns. The skew is wi
 The release's tree read 0.177 ns of skew at the same stage (cts_9). After the tree stage setup reads
 +0.059 ns and hold +0.022 ns (cts_9: +0.120 ns and +0.045 ns).
 
-On the extracted wires of g16_d's final database the clock script read 2.567 ns of insertion and 0.387 ns
-of skew at the slow corner, and 1.192 ns and 0.228 ns at the fast corner, within the limits of 3.0 ns and
-0.6 ns (runs/g16_flow.rst). Release 1.0.1 read 2.496 ns and 0.407 ns at the slow corner (clocks_final_10),
-so the larger outline cost 71 ps of insertion.
+On the extracted wires of g16_f's final database the clock script read 2.519 ns of insertion and 0.326 ns
+of skew at the slow corner, and 1.147 ns and 0.175 ns at the fast corner, within the limits of 3.0 ns and
+0.6 ns (runs/register_port_mend.rst). Release 1.0.1 read 2.496 ns and 0.407 ns at the slow corner
+(clocks_final_10), so the larger outline cost 23 ps of insertion.
 
 Power grid at 16 groups
 -----------------------
@@ -2069,6 +2069,6 @@ derivative's sign-off configuration takes its power sources from them.
      - 2,122.58, 5.00
      - 2,147.58, 5.00
 
-On g16_d's final database sign-off's static analysis at the power of concurrent BIST (143.6 mW) read a
-worst drop of 9.76 mV, 0.81%, against the limit of 1.6% at that power (so_g16_d). Our power script gave
+On g16_f's final database sign-off's static analysis at the power of concurrent BIST (143.4 mW) read a
+worst drop of 9.60 mV, 0.80%, against the limit of 1.6% at that power (so_g16_f). Our power script gave
 145.04 mW for BIST against 104.03 mW for the traffic workload, so BIST stays the heavier case (1.39 times).

@@ -72,8 +72,12 @@ Test mode ends when the register is scanned with 0, in Test-Logic-Reset, or when
 In scan mode:
 
 * ``rst_n`` and ``reg_rst_n`` must be held high while shifting, because they reset the flops directly.
-* ``scan_en`` is high for shift and low for capture.
-* ``clk`` and ``reg_clk`` are pulsed together from one tester clock, at 40 ns in shift and 10 ns in capture.
+* ``scan_en`` is high for shift and low for capture. It must settle at the port at least 5.5 ns before the
+  next tester clock edge. On g16_f's final database at the slow corner it reached its farthest SE pin
+  4.27 ns after the port (``make timing-report`` in shift), and shift leaves it free, so sign-off times
+  these paths against its 18 ns budget.
+* ``clk`` and ``reg_clk`` are pulsed from one tester clock. In shift both are pulsed at 40 ns. In capture
+  ``clk`` is pulsed at 10 ns and ``reg_clk`` only together with a ``clk`` pulse, at most once in 40 ns.
   Chains run across both domains, and the lockup latches cover the skew between their trees.
 * A load or unload takes as many shift cycles as the longest chain has flops, 433 (17.3 us at 40 ns) in the
   trial placement and 477 (19.1 us) in run place_9.
@@ -445,8 +449,7 @@ runs pass, coverage is 99.855% of lines and 99.691% of branches, and the mutants
 and 20 of 20 in control logic, with mutant 9 the equivalent one above. Mutant 24 of that draw, which the
 released bench let through in the copy for queue 179, fails in admission.
 
-On g16_d's final database the 16 chains hold 542 or 543 flops, 8,686 scan flops in all, with 99 lockup
-latches and a longest hop of 229.2 um into a lockup latch (``flow/check_scan.tcl``). The scan shift
-through every chain (607 shifts) and the four-state check after reset passed on its final netlist, and
-the bench's BIST runs passed on it in sign-off's gatesim (so_g16_d), with 20,511 cycles from the first
-access to done. The TAP, its instructions and the BIST are those of release 1.1.
+On g16_f's final database the 16 chains hold 543 flops each, 8,688 scan flops in all, with 101 lockup
+latches and a longest hop of 207.8 um (``flow/check_scan.tcl``). The scan shift through every chain (607
+shifts) and the four-state check after reset passed on its final netlist, and the bench's BIST runs
+passed on it in sign-off's gatesim (so_g16_f), with 20,511 cycles from the first access to done. The TAP, its instructions and the BIST are those of release 1.1.

@@ -113,7 +113,7 @@ reason = "the register port reset is released through u_port_reset"
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
-modes = ["capture"]
+modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers pass the reset ports straight through, so that the tester controls every reset"
 
 [[crossing]]
