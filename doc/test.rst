@@ -452,4 +452,5 @@ released bench let through in the copy for queue 179, fails in admission.
 On g16_f's final database the 16 chains hold 543 flops each, 8,688 scan flops in all, with 101 lockup
 latches and a longest hop of 207.8 um (``flow/check_scan.tcl``). The scan shift through every chain (607
 shifts) and the four-state check after reset passed on its final netlist, and the bench's BIST runs
-passed on it in sign-off's gatesim (so_g16_f), with 20,511 cycles from the first access to done. The TAP, its instructions and the BIST are those of release 1.1.
+passed on it in sign-off's gatesim (so_g16_f), with 20,511 cycles from the first access to done. The
+TAP, its instructions and the BIST are those of release 1.1.

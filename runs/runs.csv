@@ -80,3 +80,18 @@ g16_d,eco,-0.530,-4.415,0.020,0,,1185436,71486,g16_flow.rst
 g16_d,signoff,-0.312,-1.245,0.043,0,0,1185436,71486,g16_flow.rst
 g16_e,groute,-0.305,-5.639,0.030,0,,1174457,70163,g16_flow.rst
 g16_e,droute,-0.284,-4.675,-0.037,0,0,1178279,70865,g16_flow.rst
+g16_f,cts,0.051,0.000,0.043,,,1173376,70470,register_port_mend.rst
+g16_f,groute,-0.790,-22.756,0.033,0,,1181574,70800,register_port_mend.rst
+g16_f,droute,-0.778,-22.277,0.033,0,0,1186309,71670,register_port_mend.rst
+g16_f,eco,-0.551,-31.668,0.033,0,0,1189238,71974,register_port_mend.rst
+g16_f,signoff,-0.397,-13.140,0.055,0,0,1189238,71974,register_port_mend.rst
+v102_a,cts,0.086,0.000,0.030,,,1026615,60771,register_port_mend.rst
+v102_a,groute,-0.679,-7.801,0.031,0,,1033121,61038,register_port_mend.rst
+v102_a,droute,-0.602,-5.892,-0.008,0,0,1037639,61868,register_port_mend.rst
+v102_a,eco,-0.389,-6.634,-0.030,0,0,1039492,62075,register_port_mend.rst
+v102_a,signoff,-0.257,-1.947,-0.003,0,0,1039492,62075,register_port_mend.rst
+v111_a,cts,0.072,0.000,0.042,,,1020217,60264,register_port_mend.rst
+v111_a,groute,-0.941,-23.350,0.029,0,,1027956,60607,register_port_mend.rst
+v111_a,droute,-0.977,-28.518,0.029,0,0,1032027,61355,register_port_mend.rst
+v111_a,eco,-0.305,-10.412,-0.031,0,0,1034197,61587,register_port_mend.rst
+v111_a,signoff,-0.115,-1.634,-0.001,0,0,1034197,61587,register_port_mend.rst

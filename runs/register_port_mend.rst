@@ -1,0 +1,218 @@
+Register port reset crossing and tester clocks: releases 1.0.2, 1.1.1 and 2.0
+==============================================================================
+
+Three faults of commit c86aaa7 lay in the register port's front end and in the mode constraints, so every
+release carried them. This record covers the change and the layouts that carry it: release 2.0 (run
+g16_f), release 1.0.2 (release 1.0.1 with the change, run v102_a) and release 1.1.1 (release 1.1 with the
+change, run v111_a). Each was laid out anew from synthesis, on the stage scripts that the plan names.
+
+Acceptance and the core reset
+-----------------------------
+
+The front end took a new request on ``accept``, which read ``done_seen``. The core reset clears that
+synchronizer at once, so a reset that fell between ``reg_clk`` edges, while ``done_seen`` still held a
+late-resolved 1, raised ``accept`` between edges. ``active``, ``request`` and the 49 held-field flops have no
+reset, and each of them could then take the load enable either way.
+
+eco/csr_accept.patch gives acceptance a second ``done`` synchronizer, ``u_done_accept_sync``, that only
+``reg_rst_n`` clears. The answering synchronizer and its clear by the core reset stay as they were.
+tests/reset_crossing drives two back-to-back writes from a host that answers each level 2 ns after it
+changes, holds ``u_done_sync``'s first stage one edge late after the first write, and asserts ``rst_n``
+for 10 ns between two ``reg_clk`` edges in the cycle in which ``engaged_seen`` is 0 and ``done_seen`` is 1:
+
+.. code-block:: text
+
+   released rtl/ (tests/reset_crossing/bad.sh)
+   FAIL accept changed to 1 at 717.000 ns, between reg_clk edges
+   FAIL reset crossing: 1 errors
+
+   build/gnateater_g16/src, build/gnateater_v102/src, build/gnateater_v111/src
+   PASS reset crossing: the held fields loaded only at reg_clk edges, access B taken whole
+
+The sign-off bench passed on all three patched sources, 17 of 17 items (``--only lock,design,bench``).
+
+Tester clocks and scan enable
+-----------------------------
+
+constraints/tester_clock holds the mode files of the three designs. In shift and capture ``reg_clk`` and
+``clk`` are timed from one edge with no exception between them, and in shift ``scan_en`` is free. The
+flow reads the same timing (``FLOW_SDC``), so its hold repair sees the 50 endpoints from ``reg_clk`` to
+``clk``. ``signoff run signoff/gnateater_v111.toml --early`` on v111_a's placement passed sdc (40 of 40),
+constrained (33 of 33) and exceptions (3 of 3).
+
+On g16_f's clock tree database the flow's timing read, on placement parasitics:
+
+.. code-block:: text
+
+   min paths from reg_clk to clk, slow corner (hold)
+   u_csr.reg_addr[15]_reg/D (sg13g2_sdfrbpq_1)    1.934    2.318    0.384 (MET)
+   min paths from reg_clk to clk, fast corner (hold)
+   u_csr.reg_addr[10]_reg/D (sg13g2_sdfrbpq_1)    0.882    0.996    0.114 (MET)
+
+Hold repair put three ``sg13g2_dlygate4sd3_1`` on each of these paths. flow/mode_report.tcl
+(``make timing-report``) lists these paths and those from ``scan_en`` for shift and capture. In shift,
+on the same database at the slow corner, ``scan_en`` reached its farthest SCE pin 4.4 ns after the port,
+with 16.5 ns of setup slack against its 18 ns budget.
+
+The three layouts
+-----------------
+
+Each design was built from synthesis in its own folder: ``make g16-gds`` (7 threads), ``make v102-gds`` and
+``make v111-gds`` (8 threads), at commits c1d5f9c to this record's. Release 2.0 ran its own stage scripts
+(flow/g16_*.tcl). Releases 1.0.2 and 1.1.1 ran the released scripts up to the global route. v111_a's
+released detailed route stage stopped in its first antenna repair, as g16_e's had:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 1 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So both now take release 2.0's detailed route and ECO stages (flow/g16_droute.tcl, flow/g16_eco.tcl), and
+v111_a went on from its global route. A first attempt with release 2.0's global route stage as well
+crashed in the rebuffer-chain removal after setup repair (signal 11 in ``grt::GlobalRouter::removeNet``
+under ``remove_buffers``), and the released global route stage was kept. Slack is at the slow corner with
+the flow's constraints, on the stage's own parasitics (extracted from the ECO stage on).
+
+==========================  ===============  ===============  ===============
+ figure                      g16_f            v102_a           v111_a
+==========================  ===============  ===============  ===============
+ cells after synthesis       47,998           41,056           40,985
+ placement WNS               -0.095 ns        -0.013 ns        +0.034 ns
+ clock tree WNS, hold        +0.051, +0.043   +0.086, +0.030   +0.072, +0.042
+ global route WNS (TNS)      -0.790 (-22.8)   -0.679 (-7.8)    -0.941 (-23.4)
+ overflow                    0                0                0
+ detailed route WNS          -0.778 ns        -0.602 ns        -0.977 ns
+ extracted, before the ECO   -0.724 ns        -0.113 ns        -0.406 ns
+ after ECO round 1           -0.984 ns        -0.550 ns        -0.735 ns
+ after ECO round 2           -0.579 ns        -0.415 ns        -0.269 ns
+ ECO stage's last figure     -0.551 ns        -0.389 ns        -0.305 ns
+==========================  ===============  ===============  ===============
+
+The worst paths differ by design. In g16_f the scheduler's pick, ``u_sched.preempt_queue`` to the deficit
+RAM's address and to ``u_queue.deq_queue``, missed from the global route on (-0.790 ns), and after the
+ECO's reroutes the buffer's read word, ``u_buffer.stage_word[0]`` to the express FIFO's data, led with
+long wires behind small drivers (a buf_2 on 0.458 pF, a nand3_1 on 0.130 pF). In v102_a the tail RAM's
+read data to the deficit RAM's address led (-0.602 ns). In v111_a the bank read data to the preemptable
+FIFO led (``u_bank6.rdata[21]``), and the global route's report, written after the stage, named three
+gcells one track over at x = 1,440 um, y = 1,101 to 1,152 um, between the banks' two columns, with the
+read data of banks 4 and 6 among their nets.
+
+Every ECO stage followed one pattern. Its first round repaired on extracted wires to a positive estimate,
+and the reroute of the changed nets then put detours on nets through the banks' channels, so that the
+extracted figure after the round was worse than before the stage. The second round, which only resizes,
+recovered part of it. Release 1.0.1's clean rebuild (clean_12) met setup at +0.398 ns on the released
+scripts, from a global route at +0.013 ns (groute_8). These runs' global routes read -0.68 to -0.94 ns,
+and what made them worse than release 1.0.1's was not traced.
+
+Sign-off
+--------
+
+Each final database was signed off with ``signoff run --record`` in a folder of its own (so_g16_f,
+so_v102_a, so_v111_a, 5 cores each, beside one another).
+
+.. code-block:: text
+
+   so_g16_f
+   FAIL  crossings    16 of 17 items passed
+           fail unlisted/shift: 3935 crossings with no [[crossing]] entry: reg_rst_n (asynchronous) to
+           u_port_reset.second_stage_reg (reg_clk), rst_n (asynchronous) to u_csr.u_done_sync.q_reg (reg_clk), ...
+   FAIL  clocks       40 of 44 items passed
+           fail slew/func/typ_1p20V_25C: 160.11 ps (at most 150), u_tap.instruction[3]_reg/CLK; 8 of 8981 pins over
+   OPEN  electrical   33 of 37 items passed
+           fail slew/func/slow_1p08V_125C: 8 pins over; worst pin_buffer_u_tail_ram_u_macro_B_BIST_ADDR_2_/A 2.598 ns (at most 2.507)
+   OPEN  slack        81 of 84 items passed
+           fail setup/func/slow_1p08V_125C: -0.39743 ns (at least 0), u_buffer.stage_word[0]_reg/Q to
+           u_egress.u_express_fifo.data_store[2][52]_reg/D; 102 of 19514 endpoints miss, by 13.14 ns in all
+           fail setup/mbist/slow_1p08V_125C: -0.11683 ns (at least 0), u_mbist.u_bank_march.check_value_reg/Q to
+           u_mbist.g_bank_collar[0].u_collar.fail_addr[2]_reg/D; 16 of 18660 endpoints miss
+   SIGNOFF FAIL gnateater_g16 (not signed off): 26 passed; failed: crossings, clocks, record; open: slack, electrical
+
+With ``scan_en`` free in shift, the crossings check searched shift's functional paths, where test mode
+passes the reset ports straight through the synchronizers as in capture. The configuration's entry for
+that case now names shift as well as capture, and ``signoff run --only crossings`` then passed 17 of 17
+(so_g16_f_crossings). The record check failed only because its pending row was still listed; the run
+wrote its 27 figures to runs/signoff.csv.
+
+The clock-pin slew at the typical corner fails in all three designs on the same 8 pins: the TAP's
+falling-edge flops (``test_mode``, ``run``, ``loop``, ``jtag_tdo`` and ``instruction[3:0]``). On v102_a their
+clock net ``_00558_`` is driven by the ``sg13g2_inv_1`` that synthesis put in for the falling edge, which no
+stage of the flow resizes, and it read 154.9 ps (so_v102_a), 160.78 ps (so_v111_a) and 160.11 ps
+(so_g16_f) against 150 ps. g16_d and the releases had passed with the same inverter, so it has no
+margin, and where placement spreads the eight flops the slew crosses the limit. Hold, IR drop (0.80% at 143.4 mW), DRC, LVS, gatesim,
+mutants and faults passed on g16_f.
+
+.. code-block:: text
+
+   so_v111_a
+   FAIL  slack        79 of 84 items passed
+           fail setup/func/slow_1p08V_125C: -0.11505 ns (at least 0), u_buffer.stage_word[0]_reg/Q to
+           u_egress.u_preempt_fifo.data_store[4][16]_reg/D; 28 of 17735 endpoints miss, by 1.634 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.001186 ns (at least 0), u_tail_ram.b_rdata[18]_reg/Q to
+           u_tail_ram.u_macro/B_DIN[18]; 1 of 17710 endpoints miss
+   FAIL  clocks       40 of 44 items passed
+           fail slew/func/typ_1p20V_25C: 160.78 ps (at most 150), u_tap.instruction[1]_reg/CLK; 8 of 8096 pins over
+   SIGNOFF FAIL gnateater_v111 (not signed off): 28 passed; failed: slack, clocks
+
+   so_v102_a
+   FAIL  slack        78 of 84 items passed
+           fail setup/func/slow_1p08V_125C: -0.25662 ns (at least 0), u_buffer.stage_word[0]_reg/Q to
+           u_egress.u_preempt_fifo.data_store[25][21]_reg/D; 17 of 17764 endpoints miss, by 1.921 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.002889 ns (at least 0), u_ingress.g_stage[1].g_word[0].value[9]_reg/Q
+           to u_bank0.u_macro/A_DIN[9]; 1 of 17739 endpoints miss
+           fail setup/mbist/slow_1p08V_125C: -0.00846 ns (at least 0), u_csr.reg_addr[9]_reg/Q to
+           u_sched.reg_rdata[8]_reg/D; 1 of 16910 endpoints miss
+   FAIL  clocks       40 of 44 items passed
+           fail slew/func/typ_1p20V_25C: 154.9 ps (at most 150), u_tap.jtag_tdo_reg/CLK; 8 of 8125 pins over
+   SIGNOFF FAIL gnateater_v102 (not signed off): 28 passed; failed: slack, clocks
+
+Both passed electrical (37 of 37), crossings (17 of 17, with shift in the test-mode reset entry), IR
+(0.70% and 0.71% at the worse rail), LVS, DRC, gatesim (24 of 24), mutants and faults (4 of 4 in v111_a,
+2 of 2 in v102_a, which has no saturation bench). Their
+worst setup path is the one that g16_f ends on, the buffer's read word ``u_buffer.stage_word[0]`` to the
+egress FIFOs' data, which sign-off reads better than the ECO stage's own extraction did (-0.115 against
+-0.305 ns, -0.257 against -0.389 ns).
+
+Our scripts
+-----------
+
+On the final databases, with the mended designs' mode files (``MODE_SDC=constraints/tester_clock``):
+
+=======================================  ====================  ====================  ====================
+ script                                   v102_a                v111_a                g16_f
+=======================================  ====================  ====================  ====================
+ clock, slow: insertion, skew             2.591, 0.493 ns       2.365, 0.361 ns       2.519, 0.326 ns
+ clock, fast: insertion, skew             1.217, 0.315 ns       1.110, 0.237 ns       1.147, 0.175 ns
+ check-scan                               PASS, 124 lockups     PASS, 95 lockups      PASS, 101 lockups
+ longest hop                              234.7 um              225.5 um              207.8 um
+ scan shift                               PASS, 553 shifts      PASS, 553 shifts      PASS, 607 shifts
+ four-state check (XCHECK)                PASS                  PASS, 0x474E5402      PASS, 0x474E5402
+=======================================  ====================  ====================  ====================
+
+The views, the power script and the saturation bench were not run on these databases. The mode report
+on g16_f's final database, extracted, read in shift +0.579 ns setup and +0.149 ns hold at the slow
+corner, and in capture -0.551 ns setup at the slow corner and +0.033 ns hold at the fast one. The paths
+between the clocks met:
+
+.. code-block:: text
+
+   capture, fast, min paths from reg_clk to clk
+   u_csr.reg_addr[0]_reg/D (sg13g2_sdfrbpq_1)    1.064    1.114    0.050 (MET)
+   shift, slow, min paths from reg_clk to clk
+   u_csr.reg_wdata[3]_reg/D (sg13g2_sdfrbpq_1)    2.287    2.646    0.360 (MET)
+   shift, slow, max path from scan_en
+   Endpoint: u_egress.u_preempt_fifo.data_store[24][8]_reg
+     18.000   20.386 ^ input external delay
+              24.659   data arrival time
+              16.548   slack (MET)
+
+So ``scan_en`` must settle at the port 5.5 ns before the next tester clock edge (40 - 18 - 16.55 ns),
+which the test description gives.
+
+What is open
+------------
+
+- Setup in all three designs, hold by 1 to 3 ps in releases 1.0.2 and 1.1.1, the ``tck`` tree's
+  clock-pin slew in all three, and the BIST address slew in release 2.0. For release 2.0 this is the
+  second attempt at setup. The next is a stage after the ECO that resizes cells in place on extracted
+  wires and routes only the touched nets again, since each reroute of the ECO's first round detoured.
+- No ``--release`` run and no ``make signoff`` from a clean checkout with these designs in it.

@@ -7,16 +7,21 @@ robin in each group, a token bucket per group, a port shaper driven by the radio
 IEEE 802.3br frame preemption. It is one flat block in IHP SG13G2 at 100 MHz at the slow corner, with
 12 SRAM macros, full scan in 16 chains, an IEEE 1149.1 TAP and a March C- memory BIST.
 
-Three releases exist. Release 1.0 is revision 1 at 8 groups (128 queues). Release 1.1 is revision 2, in
-which the five frame drop counters saturate at 0xFFFFFFFF and `ID` reads 0x474E5402. It is built from
-release 1.0 as a functional ECO on its final database. Release 2.0 is revision 2 at 16 groups (256 queues),
-a derivative built as a design of its own in its own outline (doc/interface.rst gives the revisions and
-where the derivative differs).
+Five releases exist, and two of them are signed off. Release 1.0.1 is revision 1 at 8 groups (128
+queues). Release 1.1 is revision 2, in which the five frame drop counters saturate at 0xFFFFFFFF and `ID`
+reads 0x474E5402, built from release 1.0.1 as a functional ECO on its final database. Releases 1.0.2 and
+1.1.1 are releases 1.0.1 and 1.1 with the register port mend, and release 2.0 is revision 2 with the mend
+at 16 groups (256 queues) in an outline of its own. The mend gives the register port's acceptance a `done`
+synchronizer that the core reset does not clear, and constraints in which shift and capture time `reg_clk`
+and `clk` from the tester's one clock, with `scan_en` free in shift (doc/plan.rst, Crossing into the core
+clock, and runs/register_port_mend.rst). Releases 1.0.2, 1.1.1 and 2.0 are each laid out anew as a design
+of its own, and none of them is signed off yet. doc/interface.rst gives the revisions and where the 16-group
+design differs.
 
 ![Final placement](runs/final.png)
 
-The picture shows the final database of release 1.0 (`final_9`), whose macros, pins and trunk releases
-1.0.1 and 1.1 keep: the bank block in the north in facing pairs on two west-to-east channels, the control
+The picture shows the final database of release 1.0 (`final_9`), whose macros, pins and trunk the other
+8-group releases keep: the bank block in the north in facing pairs on two west-to-east channels, the control
 RAMs in the south with the head and tail RAMs stacked, an orange bar on each macro's pin edge, the placed
 cells in green without fill, and the clock trunk and its taps in red (`make picture-final`). Release 1.1's
 and release 2.0's pictures are under Status.
@@ -24,35 +29,59 @@ and release 2.0's pictures are under Status.
 ## Targets and results
 
 Release 1.0.1 is release 1.0 rebuilt from the clock tree stage on, after release 1.0 was found 10 ps over
-the skew limit. Release 1.1 is built from 1.0.1 by the ECO. Release 2.0's figures are those of its best
-routed database so far, g16_d (commit a1c024e), of its sign-off run so_g16_d and of our scripts on it; it
-is not signed off. Each figure names its run: the final
+the skew limit. Release 1.1 is built from 1.0.1 by the ECO. Each figure names its run: the final
 databases are final_10 (release 1.0.1) and eco1_n (release 1.1); the sign-off runs are record_101 and
 release_1_0_1 (`signoff run --release`, commit 9636dec) for release 1.0.1, and release_1_1 (`signoff run
 --release`, commit b4bb34e) for release 1.1. The clean rebuild of both, one uninterrupted `make signoff`
 at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_1_1.rst.
 
-| target | limit | release 1.0.1 (final_10) | release 1.1 (eco1_n) | release 2.0, not signed off (g16_d) |
+| target | limit | release 1.0.1 (final_10) | release 1.1 (eco1_n) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); `--release`: PASS, 31 passed (release_1_0_1) | `--release`: PASS, 32 passed (release_1_1) |
+| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (release_1_0_1) | +0.219 ns (release_1_1) |
+| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (release_1_0_1) | +0.047 ns (release_1_1) |
+| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (release_1_0_1) | 37 of 37 items passed (release_1_1) |
+| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | 2.503 ns slow, 1.208 ns fast (eco1_n) |
+| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | 0.413 ns slow, 0.304 ns fast (eco1_n) |
+| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | 0.706% at 135.48 mW (release_1_1) |
+| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | BIST, 136.80 mW against 95.71 mW (eco1_n) |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | the same chains, check-scan PASS (eco1_n) |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | SCAN SHIFT PASS, XCHECK PASS with ID 0x474E5402 (eco1_n) |
+| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | gatesim 24 of 24 (release_1_1) |
+| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the RTL, the resynthesized and the final netlist (eco1_n) |
+| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | passed (release_1_1) |
+| equivalence and RTL comparison | pass | passed (record_101) | passed (release_1_1) |
+| ECO size: cells moved, added, removed, resized; nets rerouted | 0; at most 1,248; 510; -; at most 4,346 | | 0; 1,235; 510; 0; 2,334 (release_1_1) |
+| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (release_1_1) |
+| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | passed, faults 4 of 4 (release_1_1) |
+| outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core | same outline (frozen) |
+| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill | 41,124 after synthesis of revision 2; 62,514 placed (release_1_1) |
+
+### With the register port mend
+
+Releases 1.0.2, 1.1.1 and 2.0 were each laid out once from synthesis, in runs v102_a, v111_a and g16_f
+(commits c1d5f9c and later, runs/register_port_mend.rst), and signed off in runs so_v102_a, so_v111_a and
+so_g16_f (`signoff run --record`). None of them is signed off. The misses are small in releases 1.0.2 and
+1.1.1 and are listed in signoff/pending.
+
+| target | limit | release 1.0.2 (v102_a) | release 1.1.1 (v111_a) | release 2.0 (g16_f) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 passed (record_101); `--release`: PASS, 31 passed (release_1_0_1) | `--release`: PASS, 32 passed (release_1_1) | FAIL, 28 passed; slack, electrical and record failed (so_g16_d) |
-| setup, all four modes, slow corner, extracted | >= 0 ns | +0.398 ns (release_1_0_1) | +0.219 ns (release_1_1) | -0.312 ns in func, capture and mbist; shift +0.930 ns (so_g16_d) |
-| hold, all four modes, fast corner, extracted | >= 0 ns | +0.042 ns (release_1_0_1) | +0.047 ns (release_1_1) | +0.043 ns (so_g16_d) |
-| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (release_1_0_1) | 37 of 37 items passed (release_1_1) | 29 of 37 items passed, 6 pins over the slew limit (so_g16_d) |
-| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.496 ns slow, 1.205 ns fast (clocks_final_10) | 2.503 ns slow, 1.208 ns fast (eco1_n) | 2.567 ns slow, 1.192 ns fast (g16_d) |
-| core clock skew (own script, every sink at its active edge) | <= 0.6 ns | 0.407 ns slow, 0.301 ns fast (clocks_final_10); release 1.0 had 0.610 ns | 0.413 ns slow, 0.304 ns fast (eco1_n) | 0.387 ns slow, 0.228 ns fast (g16_d) |
-| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD at 135.45 mW (record_101) | 0.706% at 135.48 mW (release_1_1) | 0.81% at 143.59 mW (so_g16_d) |
-| heavier power case (own script) | BIST or traffic | BIST, 136.77 mW against 95.68 mW of traffic (final_10) | BIST, 136.80 mW against 95.71 mW (eco1_n) | BIST, 145.04 mW against 104.03 mW (g16_d) |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.9 um; 16 chains of 487 or 488 flops, 159 lockup latches (final_10) | the same chains, check-scan PASS (eco1_n) | 229.2 um; 16 chains of 542 or 543 flops, 99 lockup latches, check-scan PASS (g16_d) |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS, XCHECK PASS (final_10) | SCAN SHIFT PASS, XCHECK PASS with ID 0x474E5402 (eco1_n) | SCAN SHIFT PASS (607 shifts), XCHECK PASS with ID 0x474E5402 (g16_d) |
-| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (record_101) | gatesim 24 of 24 (release_1_1) | gatesim 24 of 24 (so_g16_d) |
-| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the RTL, the resynthesized and the final netlist (eco1_n) | SATURATION PASS on the RTL (g16v), the synthesized and the final netlist (g16_d) |
-| DRC, LVS, routing, antennas | no marker, match | passed (record_101) | passed (release_1_1) | passed (so_g16_d) |
-| equivalence and RTL comparison | pass | passed (record_101) | passed (release_1_1) | passed (so_g16_d) |
-| ECO size: cells moved, added, removed, resized; nets rerouted | 0; at most 1,248; 510; -; at most 4,346 | | 0; 1,235; 510; 0; 2,334 (release_1_1) |  |
-| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (record_101) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (release_1_1) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_g16_d) |
-| coverage, mutants, faults | 90%; 85% and 70% | passed (record_101) | passed, faults 4 of 4 (release_1_1) | passed, faults 4 of 4 (so_g16_d) |
-| outline 3:2 at 52% with macros | 52% | 2,778.24 x 1,852.20 um core | same outline (frozen) | 2,834.88 x 1,890.00 um core, die 5.46 mm2 (g16_a) |
-| cells | see Size | 41,025 after synthesis; 61,782 placed and routed before fill | 41,124 after synthesis of revision 2; 62,514 placed (release_1_1) | 47,863 after synthesis; 71,486 placed (so_g16_d) |
+| sign-off | SIGNOFF PASS | FAIL, 28 passed; slack and clocks failed (so_v102_a) | FAIL, 28 passed; slack and clocks failed (so_v111_a) | FAIL, 26 passed; slack, electrical, clocks, crossings and record failed (so_g16_f); crossings passed after the configuration named shift (so_g16_f_crossings) |
+| setup, all four modes, slow corner, extracted | >= 0 ns | -0.257 ns in func and capture, 17 endpoints; mbist -0.008 ns (so_v102_a) | -0.115 ns in func and capture, 28 endpoints (so_v111_a) | -0.397 ns in func and capture, 102 endpoints; mbist -0.117 ns (so_g16_f) |
+| hold, all four modes, fast corner, extracted | >= 0 ns | -0.003 ns on one macro data pin (so_v102_a) | -0.001 ns on one macro data pin (so_v111_a) | +0.055 ns (so_g16_f) |
+| reg_clk to clk in shift and capture (own mode report) | timed, >= 0 ns | | | hold +0.050 ns fast, +0.360 ns slow; setup met (g16_f) |
+| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (so_v102_a) | 37 of 37 items passed (so_v111_a) | 8 pins over the slew limit, 2.598 ns against 2.507 ns (so_g16_f) |
+| clock-pin slew at typical | <= 150 ps | 154.9 ps on 8 pins of the TAP's tck tree (so_v102_a) | 160.78 ps on 8 pins of the TAP's tck tree (so_v111_a) | 160.11 ps on 8 pins of the TAP's tck tree (so_g16_f) |
+| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.591 ns slow, 1.217 ns fast (v102_a) | 2.365 ns slow, 1.110 ns fast (v111_a) | 2.519 ns slow, 1.147 ns fast (g16_f) |
+| core clock skew (own script) | <= 0.6 ns | 0.493 ns slow, 0.315 ns fast (v102_a) | 0.361 ns slow, 0.237 ns fast (v111_a) | 0.326 ns slow, 0.175 ns fast (g16_f) |
+| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD (so_v102_a) | 0.70% VSS, 0.67% VDD (so_v111_a) | 0.80% (9.60 mV) at 143.41 mW (so_g16_f) |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 234.7 um; 16 chains of 488 or 489 flops, 124 lockup latches, check-scan PASS (v102_a) | 225.5 um; 16 chains of 488 or 489 flops, 95 lockup latches, check-scan PASS (v111_a) | 207.8 um; 16 chains of 543 flops, 101 lockup latches, check-scan PASS (g16_f) |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS (553 shifts), XCHECK PASS (v102_a) | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5402 (v111_a) | SCAN SHIFT PASS (607 shifts), XCHECK PASS with ID 0x474E5402 (g16_f) |
+| register port reset crossing (own bench) | pass, and fail on the released RTL | PASS | PASS | PASS |
+| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (so_v102_a) | gatesim 24 of 24 (so_v111_a) | gatesim 24 of 24 (so_g16_f) |
+| DRC, LVS, routing, antennas | no marker, match | passed (so_v102_a) | passed (so_v111_a) | passed (so_g16_f) |
+| coverage, mutants, faults | 90%; 85% and 70% | passed, faults 2 of 2 (so_v102_a) | passed, faults 4 of 4 (so_v111_a) | passed, faults 4 of 4 (so_g16_f) |
+| cells | see Size | 41,056 after synthesis | 40,985 after synthesis | 47,986 after synthesis (so_g16_f) |
 
 ## Status
 
@@ -76,19 +105,23 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
   rebuilds, though every later database is (runs/eco_1_1.rst). The first is a fault of the installed
   router, shown outside the ECO (runs/incremental_route_report.rst), which the derivative's scripts avoid;
   the released scripts stay as they are. The second was not traced.
-- Release 2.0 is not signed off. Its best routed database, g16_d, failed sign-off (so_g16_d) on setup
-  (-0.312 ns on the scheduler's bucket refill), on six pins over the slew limit on one BIST address net,
-  and on the record check, which wants the figures of a `--record` run. The other 28 checks passed, DRC,
-  LVS, IR and gatesim among them, and every own script passed on g16_d's final netlist (clock, scan
-  check, scan shift, four-state check, power and the saturation bench). signoff/pending lists the three,
-  and runs/g16_flow.rst records the runs. Two fixes followed in scripts of the derivative's own: a strip
-  kept free east of the south pins, so that the group registers sit with the buckets that they refill,
-  and a buffer for the far loads of a driver that the ECO cannot make stronger. Run g16_e carries them. Its
-  placement and first global route read better than g16_d's, but its detailed route stage stopped twice in
-  the first antenna repair (GRT-0232). A third attempt, one repair iteration a round, routed it (setup
-  -0.284 ns on global-route parasitics against g16_d's -0.551 ns), and its ECO had not ended when this was
-  written. The derivative's worst extracted paths of so_g16_d are in
-  runs/paths_so_g16_d.txt. No `make signoff` from a clean checkout has run with the derivative in it.
+- The register port mend (runs/register_port_mend.rst). Acceptance now reads a `done` synchronizer that
+  the core reset does not clear. tests/reset_crossing fails on the released RTL, where the load enable of
+  the held fields moved at 717 ns between `reg_clk` edges, and passes on the three mended sources. Shift
+  and capture time `reg_clk` and `clk` from one tester clock (constraints/tester_clock), and the flow
+  repaired hold on the 50 endpoints between them (+0.050 ns fast and +0.360 ns slow on g16_f in capture
+  and shift). `scan_en` is free in shift, where it reached its farthest SE pin 4.27 ns after the port
+  (g16_f). Releases 1.0.1 and 1.1 keep their RTL and constraints/ and still carry the three faults.
+- Releases 1.0.2, 1.1.1 and 2.0 are not signed off. Their sign-off runs (table above) failed on setup by
+  -0.257, -0.115 and -0.397 ns, mostly on the buffer's read word to the egress FIFOs, on hold by 1 to
+  3 ps on one macro data pin in 1.0.2 and 1.1.1, on the clock-pin slew of the TAP's `tck` tree at the
+  typical corner (about 160 ps against 150 ps on 8 pins), and in 2.0 on 8 pins over the slew limit. Every
+  ECO stage made the extracted slack worse in its first round, because the reroute of the changed nets
+  detoured through the banks' channels. For release 2.0, g16_f is the second attempt at setup after
+  g16_d (-0.312 ns), and a third is open. The next step is an ECO stage on the routed databases that only
+  resizes cells in place on extracted wires and routes the touched nets again, for all three designs.
+  Release 2.0's earlier runs are in runs/g16_flow.rst, and its worst paths of so_g16_f in
+  runs/paths_so_g16_f.txt. No `make signoff` from a clean checkout has run with these designs in it.
 - CI (`.ci/run`) passed on a fresh clone of commit 9b0157e with an empty HOME and build folder: 19 steps,
   1,186 s, beside the derivative's detailed route on 8 threads (run ci_13). Beside the released steps it
   runs the derivative's lock, design and bench, its saturation bench and its coverage. The derivative's
@@ -103,7 +136,7 @@ register port's address decode to them along the control RAMs.
 
 ![Release 2.0 placement](runs/g16_final.png)
 
-Release 2.0's final database (g16_d) in the colours of the first picture: the same macros in an outline
+Release 2.0's final database (g16_f) in the colours of the first picture: the same macros in an outline
 2% longer on each side, with the scheduler's added groups in the band between the control row and the
 bank block.
 
@@ -129,7 +162,9 @@ same three on revision 2 (`signoff/gnateater_eco1.toml`, on the patched copy tha
 the saturation bench on revision 2's RTL and on the released RTL, where it must fail, the flow through
 placement (`make place`), `signoff run --early` on the placed database, and the floorplan and scan checks
 with their damaged-input tests (tests/run.sh). For release 2.0 it runs lock, design and bench, the
-saturation bench and coverage on the derivative's sources. `.ci/run` installs what the tests need and then calls
+saturation bench and coverage on the derivative's sources, and for releases 1.0.2 and 1.1.1 lock, design
+and bench. The register port's reset-crossing bench runs on the three mended sources and on the released
+RTL, where it must fail. `.ci/run` installs what the tests need and then calls
 `make test`.
 
 | command | what it does |
@@ -137,7 +172,7 @@ saturation bench and coverage on the derivative's sources. `.ci/run` installs wh
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops, placement and scan stitching, one checkpoint a stage under `build/gnateater/` |
 | `make gds` | clock tree, global route, detailed route with antenna repair, the timing ECO on extracted wires (`make eco`), the reconnect stage (`make reconnect`), fill, final netlist and GDS |
 | `make views` | GDS, netlist, abstract LEF, SPEF and Liberty at each corner, and the SDC of each mode, in `build/gnateater/views/` |
-| `make signoff` | everything above, the own scripts and `signoff run signoff/gnateater.toml` for release 1.0.1, `make eco1-signoff` for release 1.1 beside it once the released final database stands, and `make g16-signoff` for release 2.0, whose flow runs beside the released one from the start on 7 threads |
+| `make signoff` | everything above, the own scripts and `signoff run signoff/gnateater.toml` for release 1.0.1, `make eco1-signoff` for release 1.1 once the released final database stands, and `make g16-signoff`, `make v102-signoff` and `make v111-signoff` for releases 2.0, 1.0.2 and 1.1.1, three designs at a time |
 | `make eco-src`, `make eco-synth` | revision 2's sources (rtl/, tb/ and model/ with the patches in eco/) and their synthesis by the released script, in `build/gnateater_eco1/` |
 | `make eco1` | the revision 2 ECO on release 1.0's final database (flow/eco_cones.py, flow/eco1.tcl) |
 | `make eco1-signoff` | the views, own scripts and saturation bench on the ECO's database, and `signoff run signoff/gnateater_eco1.toml` |
@@ -146,7 +181,7 @@ saturation bench and coverage on the derivative's sources. `.ci/run` installs wh
 | `make eco1-except`, `make eco1-bounds` | write the ECO's removed cells to signoff/gnateater_eco1.removed.toml, and derive its size bounds from the cones |
 | `make check`, `make check-scan` | the floorplan and scan targets held against the placed database (`SCAN_STAGE=final` for the final one) |
 | `make scan-shift`, `make xcheck` | scan flush through every chain, four-state simulation after reset |
-| `make clock-report`, `make timing-report` | insertion delay and skew over every clock sink, and each mode's slack, at both corners |
+| `make clock-report`, `make timing-report` | insertion delay and skew over every clock sink, and each mode's slack at both corners, with the paths between `reg_clk` and `clk` and from `scan_en` in shift and capture |
 | `make power` | traffic power beside BIST power on the final netlist |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make correlate` | fits the wire estimates' layer and via values to a sign-off run's extraction (flow/layer_rc.tcl) |
@@ -154,6 +189,9 @@ saturation bench and coverage on the derivative's sources. `.ci/run` installs wh
 | `make pin-map` | the pin and supply tap tables of the integration notes (doc/pin_map.rst, or `PIN_MAP_OUT=`) |
 | `make g16-src`, `make g16-synth`, `make g16-place`, `make g16-gds` | release 2.0's sources (revision 2 and g16/*.patch), and its flow in `build/gnateater_g16/` with the derivative's own macro, global route and ECO scripts |
 | `make g16-views`, `make g16-signoff` | release 2.0's hand-off views, and its own scripts, saturation bench and `signoff run signoff/gnateater_g16.toml` |
+| `make v102-gds`, `make v111-gds` | releases 1.0.2 and 1.1.1 (the released sources with eco/csr_accept.patch) through the flow in `build/gnateater_v102/` and `build/gnateater_v111/` |
+| `make v102-signoff`, `make v111-signoff`, `make v111-saturation` | their views, own scripts and `signoff run`, and the saturation bench on release 1.1.1's netlists |
+| `tests/reset_crossing/run.sh SOURCE WORK` | the register port's core reset between `reg_clk` edges with a late synchronizer (`bad.sh` on the released RTL must fail) |
 | `make units`, `make units-bad` | cells by unit at 8 and 16 groups, and the count stopping on a cell of no unit |
 | `make picture-final` | the picture of the final placement: macros with their pin edges, cells and the clock trunk |
 
@@ -180,5 +218,6 @@ flow/route_report_names.tcl does for the derivative's routing stages.
 - doc/model.rst: the Murphi models
 - doc/test.rst: scan chains, TAP instructions and BIST
 - doc/integration.rst: pins, supply taps, clock entry, port budgets, resets and test modes for the chip team
-- runs/: run records and the runs table (runs/runs.csv); runs/eco_1_1.rst records the ECO, and
-  runs/g16_flow.rst and runs/g16_bench.rst the derivative
+- runs/: run records and the runs table (runs/runs.csv); runs/eco_1_1.rst records the ECO,
+  runs/g16_flow.rst and runs/g16_bench.rst the derivative, and runs/register_port_mend.rst the mend and
+  the layouts of releases 1.0.2, 1.1.1 and 2.0
