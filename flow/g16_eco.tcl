@@ -208,32 +208,94 @@ proc fix_electrical {round} {
   puts "eco round $round: [dict size $drivers] drivers over a limit, $resized resized"
 }
 
+# CLOCK DRIVERS OUTSIDE THE TREE
+# Synthesis gives the TAP's falling-edge flops their clock through an sg13g2_inv_1, and no stage resizes
+# it: on runs g16_f, v102_a and v111_a its 8 clock pins read 154.9 to 160.8 ps of slew at the typical
+# corner, against the 150 ps limit of sign-off's clock check. Every inverter or buffer of drive 1 or 2
+# whose output reaches a register's clock pin is therefore made an sg13g2_inv_4 or sg13g2_buf_4.
+proc strengthen_clock_drivers {round} {
+  set resized 0
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  foreach net [dict keys $nets] {
+    foreach driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set old [get_property $inst ref_name]
+      if {[regexp {^sg13g2_(inv|buf)_[12]$} $old -> base]} {
+        replace_cell $inst [lindex [get_lib_cells */sg13g2_${base}_4] 0]
+        puts "eco round $round: clock driver [get_full_name $inst] $old -> sg13g2_${base}_4 on $net"
+        incr resized
+      }
+    }
+  }
+  puts "eco round $round: $resized clock drivers outside the tree resized"
+}
+
+# PLACEMENT OF CHANGED CELLS
+# Only new and resized cells are legalized; every other cell keeps its site, so that its nets keep their
+# wires. detailed_placement sees the unchanged cells as LOCKED, and they are PLACED again after it.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc place_changed_cells {round before} {
+  set locked {}
+  set moving 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      incr moving
+    }
+  }
+  puts "eco round $round: $moving new or resized cells legalized, [llength $locked] cells held"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 # ROUNDS
-# A changed net is estimated from placement until it is routed, which reads short where the route
-# runs around a macro, so repair never removes buffers and keeps a setup margin. In the first round
-# of run C, buffers of the smallest drive that repair added for fanout drove up to 0.23 pF once routed,
-# and setup went from -0.150 to -0.399 ns. Repair therefore adds no such buffer, and a second round on
-# the extracted wires buffers only for slew, capacitance and fanout, and otherwise resizes cells and
-# swaps pins.
-proc eco_round {round} {
+# A changed net is estimated from placement until it is routed, which reads short where the route runs
+# around a macro. In runs g16_f, v102_a and v111_a a first round that buffered for setup went from the
+# extracted -0.724, -0.113 and -0.406 ns to -0.984, -0.550 and -0.735 ns once its nets were routed, and a
+# second round that only resized cells and swapped pins recovered 0.14 to 0.47 ns of that. Setup repair
+# therefore only resizes and swaps pins, with a margin of 0.1 ns for the nets that it estimates, and
+# repeats on the extracted wires of the round before. Buffers come only from repair_design, from the
+# electrical repair and from hold repair. repair_design opens every round: in run v102_b a second round
+# that resized drivers without it first stopped setup repair with EST-0104 (inconsistent parasitics
+# state). Hold repair runs in every round after the setup repair: in
+# v102_a and v111_a the resizing round after the first hold repair left -0.030 ns at a macro data pin.
+proc eco_round {round kind} {
   global reports block
   set before [net_pins]
+  set masters [cell_masters]
   global_route -start_incremental
-  if {$round == 1} {
+  if {$kind eq "timing"} {
     repair_design -slew_margin 10 -cap_margin 10
-    fix_electrical $round
-    repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 200 -setup_margin 0.1
-    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
-  } elseif {$round == 2} {
-    repair_design -slew_margin 10 -cap_margin 10
+    if {$round == 1} {
+      strengthen_clock_drivers $round
+    }
     fix_electrical $round
     repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning -max_passes 200 \
-      -setup_margin 0.05
+      -setup_margin 0.1
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
   } else {
     fix_electrical $round
   }
-  detailed_placement
-  check_placement -verbose
+  place_changed_cells $round $masters
 
   set changed 0
   dict for {name pins} [net_pins] {
@@ -261,6 +323,19 @@ proc eco_round {round} {
   estimate_parasitics -placement
   read_extracted
   report_stage eco_$round
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 3 > $reports/eco_$round.hold.txt
+}
+
+# The electrical checks of the rounds keep 10% of the library's slew limit (2.507 ns at the slow corner)
+# in hand: the BIST table address pins that the last round of run g16_f left within the limit read up
+# to 2.598 ns in sign-off's extraction (so_g16_f).
+set_max_transition 2.256 [current_design]
+proc electrical_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]
 }
 
 # A fanout limit of 6 here, to keep two loads free for antenna diodes, buffered 5,058 nets in run F's
@@ -268,28 +343,40 @@ proc eco_round {round} {
 # round repairs any driver that the diodes take past it.
 set_thread_count 8
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_dont_use sg13g2_buf_1
-eco_round 1
-eco_round 2
+# Buffers of drive 2 are kept out as well. In the first round of run v102_b, repair_design mended the
+# fanout that the antenna diodes had added with buf_2 cells, which then drove 0.23 to 0.25 pF on the
+# worst path (fanout28918 and fanout28860, -0.337 ns).
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
+# Timing rounds repeat, at most four, until the extracted wires leave no setup or hold miss, or until a
+# round from the second on leaves the worst setup slack no better than the round before did.
+set round 0
+set last_wns [worst_slack -max]
+while {$round < 4} {
+  incr round
+  eco_round $round timing
+  set wns [worst_slack -max]
+  set hold [worst_slack -min]
+  puts "eco round $round: setup [format %.3f $wns] ns, hold [format %.3f $hold] ns, before [format %.3f $last_wns] ns"
+  if {($wns >= 0 && $hold >= 0) || ($round >= 2 && $wns <= $last_wns)} {
+    break
+  }
+  set last_wns $wns
+}
 
 # The last antenna pass of a round hangs diodes after its electrical repair. In run F they left one
 # diode's input at 2.603 ns against 2.507 ns and one buffer at 670.6 fF against 600 fF at sign-off
 # (signoff_f). While the extracted wires put any pin over its slew or capacitance limit, a further
 # round resizes those drivers alone and routes their nets again, at most twice. What is left after that
 # is listed here and left to sign-off's electrical check.
-proc electrical_violations {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  return [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]
-}
-for {set round 3} {[set violations [electrical_violations]] > 0} {incr round} {
-  puts "eco: $violations pins over a slew or capacitance limit after round [expr {$round - 1}]"
-  if {$round > 4} {
+for {set electrical 0} {[set violations [electrical_violations]] > 0} {incr electrical} {
+  puts "eco: $violations pins over a slew or capacitance limit after round $round"
+  if {$electrical >= 2} {
     report_check_types -max_slew -max_capacitance -violators
     break
   }
-  eco_round $round
+  incr round
+  eco_round $round electrical
 }
 
 # FIGURES
