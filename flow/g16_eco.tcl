@@ -291,7 +291,9 @@ proc eco_round {round kind} {
     fix_electrical $round
     repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning -max_passes 200 \
       -setup_margin 0.1
+    unset_dont_use sg13g2_dlygate*
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+    set_dont_use sg13g2_dlygate*
   } else {
     fix_electrical $round
   }
@@ -345,14 +347,16 @@ set_thread_count 8
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Buffers of drive 2 are kept out as well. In the first round of run v102_b, repair_design mended the
 # fanout that the antenna diodes had added with buf_2 cells, which then drove 0.23 to 0.25 pF on the
-# worst path (fanout28918 and fanout28860, -0.337 ns).
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# worst path (fanout28918 and fanout28860, -0.337 ns). Without buf_2, repair_design took the delay cell
+# sg13g2_dlygate4sd3_1 for that fanout (1.5 ns a stage, -1.370 ns), so the delay cells are free only
+# for hold repair.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 
-# Timing rounds repeat, at most four, until the extracted wires leave no setup or hold miss, or until a
+# Timing rounds repeat, at most three, until the extracted wires leave no setup or hold miss, or until a
 # round from the second on leaves the worst setup slack no better than the round before did.
 set round 0
 set last_wns [worst_slack -max]
-while {$round < 4} {
+while {$round < 3} {
   incr round
   eco_round $round timing
   set wns [worst_slack -max]
