@@ -267,6 +267,58 @@ proc place_changed_cells {round before} {
   check_placement -verbose
 }
 
+# SLOW STAGES
+# Setup repair judges a resized cell's nets on placement estimates, so on extracted wires it keeps
+# drivers that are too small for their routed load. In run v102_b it resized 6 cells in the first round
+# and read +0.107 ns, and the round's extraction read -0.421 ns on a path through a flop of drive 1
+# on 0.230 pF (1.45 ns of slew), a buf_2 on 0.393 pF and the nand3_1 behind it (1.25 and 0.75 ns).
+# So on the extracted wires, before any other repair of the round, every driver on a path with less
+# than 0.1 ns of setup slack whose output slew exceeds 0.6 ns at the slow corner is made stronger, as
+# the electrical repair does it.
+proc upsize_slow_stages {round} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0.1 -corner slow \
+    -format full -fields {fanout cap slew} -digits 3
+  set text [sta::redirect_string_end]
+  set drivers {}
+  set stages 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s+[0-9]+\s+([0-9.]+)\s+([0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ [v^] (\S+)/[A-Z0-9_]+ \((\S+)\)$} \
+        $line -> cap slew delay inst cell]} {
+      continue
+    }
+    incr stages
+    if {$slew > 0.6} {
+      dict set drivers $inst $cell
+    }
+  }
+  if {!$stages} {
+    puts "eco round $round: no path under 0.1 ns of setup slack"
+    return
+  }
+  set resized 0
+  dict for {inst cell} $drivers {
+    set name [string map {\\ ""} $inst]
+    set new [stronger_cell $cell]
+    if {$new eq ""} {
+      puts "eco round $round: slow stage $name ($cell) has no stronger cell"
+      continue
+    }
+    set cells [get_cells -quiet $name]
+    if {![llength $cells]} {
+      set cells [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $cells] != 1} {
+      puts "eco round $round: slow stage $name is not one cell for the timer, left as it is"
+      continue
+    }
+    replace_cell $cells [lindex [get_lib_cells */$new] 0]
+    puts "eco round $round: slow stage $name $cell -> $new"
+    incr resized
+  }
+  puts "eco round $round: $stages stages on paths under 0.1 ns, [dict size $drivers] over 0.6 ns of slew, $resized resized"
+}
+
 # ROUNDS
 # A changed net is estimated from placement until it is routed, which reads short where the route runs
 # around a macro. In runs g16_f, v102_a and v111_a a first round that buffered for setup went from the
@@ -284,6 +336,7 @@ proc eco_round {round kind} {
   set masters [cell_masters]
   global_route -start_incremental
   if {$kind eq "timing"} {
+    upsize_slow_stages $round
     repair_design -slew_margin 10 -cap_margin 10
     if {$round == 1} {
       strengthen_clock_drivers $round
