@@ -272,9 +272,51 @@ proc place_changed_cells {round before} {
 # drivers that are too small for their routed load. In run v102_b it resized 6 cells in the first round
 # and read +0.107 ns, and the round's extraction read -0.421 ns on a path through a flop of drive 1
 # on 0.230 pF (1.45 ns of slew), a buf_2 on 0.393 pF and the nand3_1 behind it (1.25 and 0.75 ns).
-# So on the extracted wires, before any other repair of the round, every driver on a path with less
-# than 0.1 ns of setup slack whose output slew exceeds 0.6 ns at the slow corner is made stronger, as
-# the electrical repair does it.
+# So on the extracted wires, after the round's repair_design and before its other repairs, every driver
+# on a path with less than 0.1 ns of setup slack whose output slew exceeds 0.6 ns at the slow corner is
+# made stronger, as the electrical repair does it. Resizing ahead of repair_design stopped it with
+# EST-0104 (inconsistent parasitics state) in run v102_b.
+# A slow driver that is already the strongest cell of its kind (nand3_1, o21ai_1, nor2_2 and other
+# gates with no larger drive here) takes a buf_8 beside it for all its loads, so that the buffer drives
+# the routed wire.
+proc buffer_slow_stage {inst round} {
+  set driver [[ord::get_db_block] findInst $inst]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set output {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    if {[llength $pin] != 1} {
+      return 0
+    }
+    lappend loads $pin
+  }
+  if {![llength $loads] || [llength [[$output getNet] getBTerms]]} {
+    return 0
+  }
+  lassign [$driver getLocation] x y
+  set name "eco${round}_slow_[string map {. _ [ _ ] _} $inst]"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+  return [llength $loads]
+}
+
 proc upsize_slow_stages {round} {
   sta::redirect_string_begin
   report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0.1 -corner slow \
@@ -301,7 +343,7 @@ proc upsize_slow_stages {round} {
     set name [string map {\\ ""} $inst]
     set new [stronger_cell $cell]
     if {$new eq ""} {
-      puts "eco round $round: slow stage $name ($cell) has no stronger cell"
+      puts "eco round $round: slow stage $name ($cell) has no stronger cell, [buffer_slow_stage $name $round] loads buffered"
       continue
     }
     set cells [get_cells -quiet $name]
@@ -336,8 +378,8 @@ proc eco_round {round kind} {
   set masters [cell_masters]
   global_route -start_incremental
   if {$kind eq "timing"} {
-    upsize_slow_stages $round
     repair_design -slew_margin 10 -cap_margin 10
+    upsize_slow_stages $round
     if {$round == 1} {
       strengthen_clock_drivers $round
     }
