@@ -1817,10 +1817,14 @@ Release 2.0 is revision 2 built with ``GROUPS`` = 16 and ``QUEUES`` = 256, the s
 plan. Its RTL is revision 2 with only ``GROUPS`` changed at the top, so the units, memories, slot
 schedule, ports and registers are those of the sections above, and the interface note gives what software
 sees differently. It is built beside the released designs, in a build folder of its own, by the released
-stage scripts (``make g16-src``, ``make g16-synth``, ``make g16-place``, ``make g16-gds``). Only its global
-route and ECO stages have scripts of their own. They run the released ones and hold every congestion
-report's name for the whole session, because the installed router writes each report later, under a name
-that the released scripts' calls have freed by then.
+stage scripts (``make g16-src``, ``make g16-synth``, ``make g16-place``, ``make g16-gds``). Its macro, global
+route, detailed route and ECO stages have scripts of their own, and releases 1.0.2 and 1.1.1 take its
+detailed route and ECO stages. Its routing stages hold every congestion report's name for the whole
+session, because the installed router writes each report later, under a name that the released scripts'
+calls have freed by then. Its ECO stage repairs on the extracted wires in rounds that each route only the
+nets whose pins changed: it legalizes only new and resized cells, repairs setup by resizing and pin swaps
+alone, resizes or buffers every driver with over 0.6 ns of slew on a path under 0.1 ns of slack, and
+keeps 10% of the slew limit in hand.
 
 The stage scripts size the outline from the synthesized netlist and find the macros, pins and clock
 regions by query, so the same rules give the derivative a floorplan of its own. Below we derive it again

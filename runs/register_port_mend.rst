@@ -208,11 +208,81 @@ between the clocks met:
 So ``scan_en`` must settle at the port 5.5 ns before the next tester clock edge (40 - 18 - 16.55 ns),
 which the test description gives.
 
+The ECO in place: runs v102_b, v111_b and g16_g
+-----------------------------------------------
+
+The three designs were built again from synthesis at commit 7f1cb75, each on its released thread
+count. Every stage up to the detailed route gave the same figures as v102_a, v111_a and g16_f, to the
+last digit (cells, placement, tree, global and detailed route, and the extracted slack before the ECO).
+v111_b's first detailed route was killed by the kernel's out-of-memory handler while three detailed
+routes ran side by side (18.9 GB for that session alone after its antenna rounds), and was run again
+beside one ECO stage.
+
+flow/g16_eco.tcl was then changed, and only the ECO stage ran again:
+
+- Only new and resized cells are legalized; every other cell is LOCKED around ``detailed_placement``.
+- Setup repair only resizes and swaps pins; repair_design, the electrical repair and hold repair add
+  buffers. Timing rounds repeat while the extracted slack improves, at most three.
+- The inverter that clocks the TAP's falling-edge flops is made an ``sg13g2_inv_4`` (on v102_b it was
+  ``_65316_`` on net ``_00558_``, the only clock driver of drive 1 or 2 outside the tree).
+- The electrical checks of the rounds hold the slew limit at 2.256 ns, 90% of the library's 2.507 ns.
+- ``sg13g2_buf_2`` and the delay cells are kept out of repair_design and setup repair; the delay cells
+  are free for hold repair alone.
+- On the extracted wires, after the round's repair_design, every driver with over 0.6 ns of output slew
+  on a path under 0.1 ns of setup slack is made stronger, and one that has no stronger cell takes a
+  ``sg13g2_buf_8`` beside it for its loads.
+
+Each attempt's first round, on the round's own extraction at the slow corner (setup) and the fast one
+(hold):
+
+.. code-block:: text
+
+   design  attempt (commit)                                           nets rerouted  setup    hold
+   v102    before the ECO (extracted)                                                -0.113   -0.010
+   v102    old ECO, round 1 (v102_a, 7f1cb75)                                        -0.550
+   v102    locked placement, resizing only, buf_2 allowed (see below)  240           -0.337   -0.216
+   v102    and buf_2 kept out: repair_design took dlygate4sd3_1 (ad06a38)            -1.370   +0.028
+   v102    and the delay cells kept out (e729c8a)                      258           -0.421   +0.034
+   v102    and the slow stages resized or buffered (c446957)           278           -0.143   -0.255
+   v111    before the ECO (extracted)                                                -0.406   -0.033
+   v111    old ECO, round 1 (v111_a, 7f1cb75)                                        -0.735
+   v111    the slow stages resized or buffered (c446957)               349           -0.301   +0.018
+   g16     before the ECO (extracted)                                                -0.724   -0.032
+   g16     old ECO, round 1 (g16_f, 7f1cb75)                                         -0.984
+
+The first attempt ran from a working copy of ad06a38 that kept only ``sg13g2_buf_1`` out and ran
+repair_design in the first round alone; it was not committed.
+
+The first attempt died in its second round with EST-0104 (inconsistent parasitics state), because
+that round resized drivers before repair_design; repair_design now opens every round. The attempt that
+resized the slow stages ahead of repair_design (df2569a) stopped the same way in all three designs, and
+they now follow it.
+
+What the rounds showed:
+
+- Setup repair on the extracted wires reads a resized cell's nets from placement estimates. In the
+  fourth row it resized 6 cells and read +0.107 ns, and the round's extraction read -0.421 ns on
+  ``u_buffer.stage_word[0]`` to ``u_egress.u_preempt_fifo.data_store[25][21]``: the flop of drive 1 on
+  0.230 pF (1.45 ns of slew), a buf_2 on 0.393 pF and the nand3_1 behind it (1.25 and 0.75 ns). Resizing
+  the slow stages on the extracted wires took that path off the top of the list.
+- In v102_b's last attempt, after the first round, every ``clk`` path met setup (+0.019 ns, ``scan_en`` to
+  an SCE pin of the scheduler). The worst setup path, -0.143 ns, runs from ``scan_en`` to the SCE pin of
+  ``u_csr.csr_rdata[21]``, a ``reg_clk`` flop: the flow's constraints time ``scan_en`` from the 10 ns
+  core clock's mean arrival, 1.9 ns later than ``reg_clk``'s, where shift gives it 40 ns. The worst hold
+  is a bank's data pin, ``u_ingress.g_stage[1].g_word[0].value[9]`` to
+  ``u_bank1.u_macro/A_DIN[9]``, -0.255 ns at the fast corner. That path holds no delay cell on the routed
+  database, where it read -0.010 ns; what took 0.245 ns from it in the round was not traced.
+- v111_b's first round gained 0.105 ns of setup, where the old first round lost 0.329 ns.
+
+The second and third rounds of these attempts, and g16_g's first, were still running when this record
+was written; no final database of run v102_b, v111_b or g16_g was signed off.
+
 What is open
 ------------
 
 - Setup in all three designs, hold by 1 to 3 ps in releases 1.0.2 and 1.1.1, the ``tck`` tree's
-  clock-pin slew in all three, and the BIST address slew in release 2.0. For release 2.0 this is the
-  second attempt at setup. The next is a stage after the ECO that resizes cells in place on extracted
-  wires and routes only the touched nets again, since each reroute of the ECO's first round detoured.
+  clock-pin slew in all three, and the BIST address slew in release 2.0, as signed off on v102_a,
+  v111_a and g16_f. For release 2.0, g16_f is the second attempt at setup. The ECO in place (above) is
+  not yet run to a final database; the hold loss at the bank data pins in v102_b's first round is to be
+  traced before its rounds are trusted.
 - No ``--release`` run and no ``make signoff`` from a clean checkout with these designs in it.

@@ -95,3 +95,8 @@ v111_a,groute,-0.941,-23.350,0.029,0,,1027956,60607,register_port_mend.rst
 v111_a,droute,-0.977,-28.518,0.029,0,0,1032027,61355,register_port_mend.rst
 v111_a,eco,-0.305,-10.412,-0.031,0,0,1034197,61587,register_port_mend.rst
 v111_a,signoff,-0.115,-1.634,-0.001,0,0,1034197,61587,register_port_mend.rst
+v102_b,droute,-0.602,-5.892,-0.008,0,0,1037639,61868,register_port_mend.rst
+v102_b,eco_round_1,-0.143,-1.143,-0.255,,,1040243,62037,register_port_mend.rst
+v111_b,droute,-0.977,-28.518,0.029,0,0,1032027,61355,register_port_mend.rst
+v111_b,eco_round_1,-0.301,-10.315,0.018,,,1034961,61534,register_port_mend.rst
+g16_g,droute,-0.778,-22.277,0.033,0,0,1186309,71670,register_port_mend.rst

@@ -116,10 +116,16 @@ so_g16_f (`signoff run --record`). None of them is signed off. The misses are sm
   -0.257, -0.115 and -0.397 ns, mostly on the buffer's read word to the egress FIFOs, on hold by 1 to
   3 ps on one macro data pin in 1.0.2 and 1.1.1, on the clock-pin slew of the TAP's `tck` tree at the
   typical corner (about 160 ps against 150 ps on 8 pins), and in 2.0 on 8 pins over the slew limit. Every
-  ECO stage made the extracted slack worse in its first round, because the reroute of the changed nets
-  detoured through the banks' channels. For release 2.0, g16_f is the second attempt at setup after
-  g16_d (-0.312 ns), and a third is open. The next step is an ECO stage on the routed databases that only
-  resizes cells in place on extracted wires and routes the touched nets again, for all three designs.
+  ECO stage made the extracted slack worse in its first round. For release 2.0, g16_f is the second
+  attempt at setup after g16_d (-0.312 ns), and a third is open.
+- The ECO stage of the three designs (flow/g16_eco.tcl) now legalizes only new and resized cells, repairs
+  setup by resizing alone, resizes or buffers every slow stage on the extracted wires, and gives the
+  TAP's falling-edge clock an `sg13g2_inv_4`. Rebuilt from synthesis (runs v102_b, v111_b, g16_g), every
+  stage up to the detailed route repeated the earlier runs' figures exactly. In its first round the new
+  ECO took v111_b from -0.406 to -0.301 ns, where the old one went to -0.735 ns, and left every `clk`
+  path of v102_b met (+0.019 ns), but v102_b's bank data pins lost 0.245 ns of hold at the fast corner,
+  which is not traced (runs/register_port_mend.rst, The ECO in place). None of these runs reached a
+  final database or a sign-off run; the pending rows above stay those of v102_a, v111_a and g16_f.
   Release 2.0's earlier runs are in runs/g16_flow.rst, and its worst paths of so_g16_f in
   runs/paths_so_g16_f.txt. No `make signoff` from a clean checkout has run with these designs in it.
 - CI (`.ci/run`) passed on a fresh clone of commit 9b0157e with an empty HOME and build folder: 19 steps,
