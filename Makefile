@@ -150,15 +150,16 @@ correlate:
 # SIGN-OFF
 # The whole rebuild from a clean checkout, the command and the project's own scripts, for the released
 # design, for the ECO of release 1.1, for the 16-group derivative of release 2.0 and for releases 1.0.2
-# and 1.1.1. Three designs build at a time, each at its own thread count (G16_THREADS is 7, the others
-# 8), so the 15 cores are shared while two flows overlap and oversubscribed while three do. Once the
+# and 1.1.1. Two designs build at a time, each at its own thread count (G16_THREADS is 7, the others 8),
+# so the 15 cores are shared. Three at a time ran out of memory: a detailed route stage reaches 17 to
+# 19 GB after its antenna rounds, and with three of them on 48 GB the kernel killed one (run v111_b). Once the
 # released final database stands, its checks and the ECO's stage and checks run side by side, each
 # sign-off run with its own folder. Every stage keeps its own thread count, so the databases are the
 # same as in a serial run. The clock figures are read on the final database.
 # Each configuration's sign-off run starts once its GDS stands, beside the views and own scripts.
 .PHONY: signoff-release release-checks release-own
 signoff:
-	$(MAKE) -j3 signoff-release eco1-signoff g16-signoff v102-signoff v111-signoff v111-saturation
+	$(MAKE) -j2 signoff-release eco1-signoff g16-signoff v102-signoff v111-signoff v111-saturation
 
 signoff-release: gds
 	$(MAKE) -j2 release-checks release-own

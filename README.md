@@ -178,7 +178,7 @@ RTL, where it must fail. `.ci/run` installs what the tests need and then calls
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan flops, placement and scan stitching, one checkpoint a stage under `build/gnateater/` |
 | `make gds` | clock tree, global route, detailed route with antenna repair, the timing ECO on extracted wires (`make eco`), the reconnect stage (`make reconnect`), fill, final netlist and GDS |
 | `make views` | GDS, netlist, abstract LEF, SPEF and Liberty at each corner, and the SDC of each mode, in `build/gnateater/views/` |
-| `make signoff` | everything above, the own scripts and `signoff run signoff/gnateater.toml` for release 1.0.1, `make eco1-signoff` for release 1.1 once the released final database stands, and `make g16-signoff`, `make v102-signoff` and `make v111-signoff` for releases 2.0, 1.0.2 and 1.1.1, three designs at a time |
+| `make signoff` | everything above, the own scripts and `signoff run signoff/gnateater.toml` for release 1.0.1, `make eco1-signoff` for release 1.1 once the released final database stands, and `make g16-signoff`, `make v102-signoff` and `make v111-signoff` for releases 2.0, 1.0.2 and 1.1.1, two designs at a time |
 | `make eco-src`, `make eco-synth` | revision 2's sources (rtl/, tb/ and model/ with the patches in eco/) and their synthesis by the released script, in `build/gnateater_eco1/` |
 | `make eco1` | the revision 2 ECO on release 1.0's final database (flow/eco_cones.py, flow/eco1.tcl) |
 | `make eco1-signoff` | the views, own scripts and saturation bench on the ECO's database, and `signoff run signoff/gnateater_eco1.toml` |
