@@ -270,8 +270,14 @@ What the rounds showed:
   ``u_csr.csr_rdata[21]``, a ``reg_clk`` flop: the flow's constraints time ``scan_en`` from the 10 ns
   core clock's mean arrival, 1.9 ns later than ``reg_clk``'s, where shift gives it 40 ns. The worst hold
   is a bank's data pin, ``u_ingress.g_stage[1].g_word[0].value[9]`` to
-  ``u_bank1.u_macro/A_DIN[9]``, -0.255 ns at the fast corner. That path holds no delay cell on the routed
-  database, where it read -0.010 ns; what took 0.245 ns from it in the round was not traced.
+  ``u_bank1.u_macro/A_DIN[9]``, -0.255 ns at the fast corner. The data arrived as before (1.442 ns on
+  the routed database's extraction, 1.449 ns after the round), but the bank's clock came 0.364 ns later
+  (``u_bank1.u_macro/A_CLK`` at 0.957 ns, then 1.321 ns). The net from ``clock_tap_upper`` to the
+  banks' balance chains read 0.162 pF on the routed database and 0.416 pF after the round, and the wire
+  to ``clock_balance_14`` added 0.36 ns. No cell of that net changed: each reroute of the ECO destroys
+  and routes again the wires of every net with the tree's non-default rule (flow/reroute.tcl), and this
+  one came back on a detour. The query ran in a session of its own on v102_b's routed database with a
+  fresh extraction at the fast corner's scale.
 - v111_b's first round gained 0.105 ns of setup, where the old first round lost 0.329 ns.
 
 The second and third rounds of these attempts, and g16_g's first, were still running when this record
@@ -283,6 +289,7 @@ What is open
 - Setup in all three designs, hold by 1 to 3 ps in releases 1.0.2 and 1.1.1, the ``tck`` tree's
   clock-pin slew in all three, and the BIST address slew in release 2.0, as signed off on v102_a,
   v111_a and g16_f. For release 2.0, g16_f is the second attempt at setup. The ECO in place (above) is
-  not yet run to a final database; the hold loss at the bank data pins in v102_b's first round is to be
-  traced before its rounds are trusted.
+  not yet run to a final database. Its reroutes must keep the wires of the tree's nets whose pins did
+  not change, since the rerouted upper tap net made the banks' clock 0.364 ns late in v102_b's first
+  round.
 - No ``--release`` run and no ``make signoff`` from a clean checkout with these designs in it.

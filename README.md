@@ -123,8 +123,9 @@ so_g16_f (`signoff run --record`). None of them is signed off. The misses are sm
   TAP's falling-edge clock an `sg13g2_inv_4`. Rebuilt from synthesis (runs v102_b, v111_b, g16_g), every
   stage up to the detailed route repeated the earlier runs' figures exactly. In its first round the new
   ECO took v111_b from -0.406 to -0.301 ns, where the old one went to -0.735 ns, and left every `clk`
-  path of v102_b met (+0.019 ns), but v102_b's bank data pins lost 0.245 ns of hold at the fast corner,
-  which is not traced (runs/register_port_mend.rst, The ECO in place). None of these runs reached a
+  path of v102_b met (+0.019 ns), but v102_b's bank data pins lost 0.245 ns of hold at the fast corner: the round's reroute, which
+  routes every net of the tree's non-default rule again, put the upper tap's net on a detour (0.162 to
+  0.416 pF) and made the banks' clock 0.364 ns late (runs/register_port_mend.rst, The ECO in place). None of these runs reached a
   final database or a sign-off run; the pending rows above stay those of v102_a, v111_a and g16_f.
   Release 2.0's earlier runs are in runs/g16_flow.rst, and its worst paths of so_g16_f in
   runs/paths_so_g16_f.txt. No `make signoff` from a clean checkout has run with these designs in it.
