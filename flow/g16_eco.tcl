@@ -361,6 +361,17 @@ proc upsize_slow_stages {round} {
   puts "eco round $round: $stages stages on paths under 0.1 ns, [dict size $drivers] over 0.6 ns of slew, $resized resized"
 }
 
+# ROUTING A ROUND
+# flow/reroute.tcl destroys and routes again the wires of every net with the tree's non-default rule
+# before each detailed route. In the first round of run v102_b that put the net from clock_tap_upper to
+# the banks' balance chains on a detour (0.162 to 0.416 pF), the banks' clock came 0.364 ns late, and
+# hold at their data pins fell from -0.010 to -0.255 ns. A round's detailed route therefore keeps every
+# wire that it did not destroy itself. A tree net that the router leaves open is found in the reconnect
+# stage's extraction, which takes its wire back from the routed database.
+proc route_round {drc_report} {
+  detailed_route -verbose 1 -output_drc $drc_report
+}
+
 # ROUNDS
 # A changed net is estimated from placement until it is routed, which reads short where the route runs
 # around a macro. In runs g16_f, v102_a and v111_a a first round that buffered for setup went from the
@@ -408,14 +419,14 @@ proc eco_round {round kind} {
   global_route -end_incremental -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $reports/eco_congestion_$round.rpt
   puts "eco round $round: congested guides cleared on [clear_congested_guides] nets"
-  reroute $reports/eco_drc.rpt
+  route_round $reports/eco_drc.rpt
 
   # One antenna repair left 6 nets over the ratio in run C, so it is repeated while any remain.
   for {set pass 0} {$pass < 3 && [check_antennas -report_file $reports/eco_antennas.txt]} {incr pass} {
     grt::set_allow_congestion 1
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     puts "eco round $round: congested guides cleared on [clear_congested_guides] nets"
-    reroute $reports/eco_drc.rpt
+    route_round $reports/eco_drc.rpt
   }
   estimate_parasitics -placement
   read_extracted
