@@ -249,6 +249,7 @@ Each attempt's first round, on the round's own extraction at the slow corner (se
    v111    the slow stages resized or buffered (c446957)               349           -0.301   +0.018
    g16     before the ECO (extracted)                                                -0.724   -0.032
    g16     old ECO, round 1 (g16_f, 7f1cb75)                                         -0.984
+   g16     the slow stages resized or buffered (c446957)               465           -0.286   +0.038
 
 The first attempt ran from a working copy of ad06a38 that kept only ``sg13g2_buf_1`` out and ran
 repair_design in the first round alone; it was not committed.
@@ -278,10 +279,12 @@ What the rounds showed:
   and routes again the wires of every net with the tree's non-default rule (flow/reroute.tcl), and this
   one came back on a detour. The query ran in a session of its own on v102_b's routed database with a
   fresh extraction at the fast corner's scale.
-- v111_b's first round gained 0.105 ns of setup, where the old first round lost 0.329 ns.
+- v111_b's first round gained 0.105 ns of setup, where the old first round lost 0.329 ns, and g16_g's
+  gained 0.438 ns (-0.724 to -0.286 ns, TNS -5.846 ns), where the old one lost 0.260 ns. g16_g's worst
+  path after it is again ``u_buffer.stage_word[0]`` to the egress FIFOs' data (bit 49).
 
-The second and third rounds of these attempts, and g16_g's first, were still running when this record
-was written; no final database of run v102_b, v111_b or g16_g was signed off.
+The later rounds of these attempts were still running when this record was written; no final database
+of run v102_b, v111_b or g16_g was signed off.
 
 What is open
 ------------

@@ -122,7 +122,8 @@ so_g16_f (`signoff run --record`). None of them is signed off. The misses are sm
   setup by resizing alone, resizes or buffers every slow stage on the extracted wires, and gives the
   TAP's falling-edge clock an `sg13g2_inv_4`. Rebuilt from synthesis (runs v102_b, v111_b, g16_g), every
   stage up to the detailed route repeated the earlier runs' figures exactly. In its first round the new
-  ECO took v111_b from -0.406 to -0.301 ns, where the old one went to -0.735 ns, and left every `clk`
+  ECO took v111_b from -0.406 to -0.301 ns and g16_g from -0.724 to -0.286 ns, where the old one went to
+  -0.735 and -0.984 ns, and left every `clk`
   path of v102_b met (+0.019 ns), but v102_b's bank data pins lost 0.245 ns of hold at the fast corner: the round's reroute, which
   routes every net of the tree's non-default rule again, put the upper tap's net on a detour (0.162 to
   0.416 pF) and made the banks' clock 0.364 ns late (runs/register_port_mend.rst, The ECO in place). None of these runs reached a
