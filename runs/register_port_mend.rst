@@ -283,8 +283,23 @@ What the rounds showed:
   gained 0.438 ns (-0.724 to -0.286 ns, TNS -5.846 ns), where the old one lost 0.260 ns. g16_g's worst
   path after it is again ``u_buffer.stage_word[0]`` to the egress FIFOs' data (bit 49).
 
-The later rounds of these attempts were still running when this record was written; no final database
-of run v102_b, v111_b or g16_g was signed off.
+At c446957 the second round met setup and hold on the ECO's own extraction in both designs that reached
+it, so each left its timing rounds there:
+
+.. code-block:: text
+
+   design  round  nets rerouted  slow stages resized  setup (TNS)         hold
+   v111_b  2       97            29                   +0.113 ns (0.000)   +0.034 ns
+   g16_g   2       84             8                   +0.102 ns (0.000)   +0.038 ns
+
+g16_g then had one pin over the ECO's slew limit of 2.256 ns and went on to an electrical round. These
+figures are the flow's, on its own extraction with capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one; sign-off extracts on its own. The reconnect, final and GDS stages of v111_b and
+g16_g were running when this record was written, and no final database of run v102_b, v111_b or g16_g
+was signed off.
+
+v102_b's ECO was started again at ed60e1a, whose rounds keep the wires of the tree's nets after the detour above, and was in its
+first round when this record was written.
 
 What is open
 ------------

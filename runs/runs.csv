@@ -101,3 +101,5 @@ v111_b,droute,-0.977,-28.518,0.029,0,0,1032027,61355,register_port_mend.rst
 v111_b,eco_round_1,-0.301,-10.315,0.018,,,1034961,61534,register_port_mend.rst
 g16_g,droute,-0.778,-22.277,0.033,0,0,1186309,71670,register_port_mend.rst
 g16_g,eco_round_1,-0.286,-5.846,0.038,,,1190548,71936,register_port_mend.rst
+v111_b,eco_round_2,0.113,0.000,0.034,,,1035574,61560,register_port_mend.rst
+g16_g,eco_round_2,0.102,0.000,0.038,,,1191206,71977,register_port_mend.rst
