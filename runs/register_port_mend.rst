@@ -292,14 +292,20 @@ it, so each left its timing rounds there:
    v111_b  2       97            29                   +0.113 ns (0.000)   +0.034 ns
    g16_g   2       84             8                   +0.102 ns (0.000)   +0.038 ns
 
-g16_g then had one pin over the ECO's slew limit of 2.256 ns and went on to an electrical round. These
+g16_g then had one pin over the ECO's slew limit of 2.256 ns, and its electrical round made
+``u_bank4.rdata[17]_reg`` an ``sg13g2_sdfrbpq_2``; the stage's last figures were +0.102 ns setup and
++0.038 ns hold (v111_b: +0.113 and +0.034 ns). These
 figures are the flow's, on its own extraction with capacitance scaled by 1.12 at the slow corner and
-0.88 at the fast one; sign-off extracts on its own. The reconnect, final and GDS stages of v111_b and
-g16_g were running when this record was written, and no final database of run v102_b, v111_b or g16_g
-was signed off.
+0.88 at the fast one; sign-off extracts on its own.
 
-v102_b's ECO was started again at ed60e1a, whose rounds keep the wires of the tree's nets after the detour above, and was in its
-first round when this record was written.
+Neither stage saved its database. OpenROAD reads its script as it runs, and flow/g16_eco.tcl was
+changed (ed60e1a) while both sessions ran c446957's. v111_b's session passed its patch check
+(41,498 nets with patches after the stage, 41,356 before) and then stopped on a line of the changed file
+(``invalid command name ".6"``) before ``save_stage``; g16_g's stopped the same way. Both ECO stages must
+run again, and no script of a running stage may be changed.
+
+v102_b's ECO was started again at ed60e1a, whose rounds keep the wires of the tree's nets after the
+detour above, and was in its first round when this record was written.
 
 What is open
 ------------

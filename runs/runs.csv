@@ -103,3 +103,5 @@ g16_g,droute,-0.778,-22.277,0.033,0,0,1186309,71670,register_port_mend.rst
 g16_g,eco_round_1,-0.286,-5.846,0.038,,,1190548,71936,register_port_mend.rst
 v111_b,eco_round_2,0.113,0.000,0.034,,,1035574,61560,register_port_mend.rst
 g16_g,eco_round_2,0.102,0.000,0.038,,,1191206,71977,register_port_mend.rst
+v111_b,eco_unsaved,0.113,0.000,0.034,,,1035574,61560,register_port_mend.rst
+g16_g,eco_unsaved,0.102,0.000,0.038,,,1191208,71977,register_port_mend.rst

@@ -128,8 +128,9 @@ so_g16_f (`signoff run --record`). None of them is signed off. The misses are sm
   routes every net of the tree's non-default rule again, put the upper tap's net on a detour (0.162 to
   0.416 pF) and made the banks' clock 0.364 ns late (runs/register_port_mend.rst, The ECO in place). In the second round v111_b and g16_g
   met setup and hold on the ECO's own extraction (+0.113 and +0.102 ns setup, +0.034 and +0.038 ns
-  hold). None of these runs has been signed off yet, so the pending rows stay those of v102_a, v111_a
-  and g16_f.
+  hold), but neither stage saved its database: OpenROAD reads its script as it runs, and the script was
+  changed under both sessions. None of these runs has been signed off, so the pending rows stay those of
+  v102_a, v111_a and g16_f.
   Release 2.0's earlier runs are in runs/g16_flow.rst, and its worst paths of so_g16_f in
   runs/paths_so_g16_f.txt. No `make signoff` from a clean checkout has run with these designs in it.
 - CI (`.ci/run`) passed on a fresh clone of commit 9b0157e with an empty HOME and build folder: 19 steps,
