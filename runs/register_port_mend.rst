@@ -305,7 +305,11 @@ changed (ed60e1a) while both sessions ran c446957's. v111_b's session passed its
 run again, and no script of a running stage may be changed.
 
 v102_b's ECO was started again at ed60e1a, whose rounds keep the wires of the tree's nets after the
-detour above, and was in its first round when this record was written.
+detour above. Its first round read -0.019 ns setup and +0.016 ns hold (TNS -0.127 ns), where the same
+round that routed the tree's nets again read -0.143 and -0.255 ns. Both worst setup paths start at
+``scan_en``: -0.019 ns into a ``reg_clk`` flop's SCE pin and -0.001 ns into a ``clk`` one, in the flow's
+timing of ``scan_en`` from the core clock. The round's extraction found no open tree net. Its second round
+was running when this record was written.
 
 What is open
 ------------

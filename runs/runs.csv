@@ -105,3 +105,4 @@ v111_b,eco_round_2,0.113,0.000,0.034,,,1035574,61560,register_port_mend.rst
 g16_g,eco_round_2,0.102,0.000,0.038,,,1191206,71977,register_port_mend.rst
 v111_b,eco_unsaved,0.113,0.000,0.034,,,1035574,61560,register_port_mend.rst
 g16_g,eco_unsaved,0.102,0.000,0.038,,,1191208,71977,register_port_mend.rst
+v102_b,eco_round_1_ed60e1a,-0.019,-0.127,0.016,,,1040248,62038,register_port_mend.rst

@@ -125,8 +125,10 @@ so_g16_f (`signoff run --record`). None of them is signed off. The misses are sm
   ECO took v111_b from -0.406 to -0.301 ns and g16_g from -0.724 to -0.286 ns, where the old one went to
   -0.735 and -0.984 ns, and left every `clk`
   path of v102_b met (+0.019 ns), but v102_b's bank data pins lost 0.245 ns of hold at the fast corner: the round's reroute, which
-  routes every net of the tree's non-default rule again, put the upper tap's net on a detour (0.162 to
-  0.416 pF) and made the banks' clock 0.364 ns late (runs/register_port_mend.rst, The ECO in place). In the second round v111_b and g16_g
+  routed every net of the tree's non-default rule again, put the upper tap's net on a detour (0.162 to
+  0.416 pF) and made the banks' clock 0.364 ns late (runs/register_port_mend.rst, The ECO in place). With
+  the tree's wires kept (ed60e1a), v102_b's first round read -0.019 ns setup, on the flow's own timing of
+  `scan_en`, and +0.016 ns hold. In the second round v111_b and g16_g
   met setup and hold on the ECO's own extraction (+0.113 and +0.102 ns setup, +0.034 and +0.038 ns
   hold), but neither stage saved its database: OpenROAD reads its script as it runs, and the script was
   changed under both sessions. None of these runs has been signed off, so the pending rows stay those of
