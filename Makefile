@@ -429,7 +429,8 @@ G16_THREADS ?= 7
 G16_SCRIPTS := SCRIPT_macros=flow/g16_macros.tcl SOURCES_macros=flow/macros.tcl \
   SCRIPT_groute=flow/g16_groute.tcl SOURCES_groute=flow/route_report_names.tcl \
   SCRIPT_droute=flow/g16_droute.tcl SOURCES_droute=flow/route_report_names.tcl \
-  SCRIPT_eco=flow/g16_eco.tcl SOURCES_eco=flow/route_report_names.tcl
+  SCRIPT_eco=flow/g16_eco.tcl SOURCES_eco=flow/route_report_names.tcl \
+  SCRIPT_reconnect=flow/g16_reconnect.tcl
 G16_SDC := FLOW_SDC="constraints/tester_clock/flow.sdc constraints/clocks.sdc constraints/tester_clock/interfaces.sdc" \
   MODE_SDC=constraints/tester_clock
 G16_MAKE = $(MAKE) DESIGN=$(G16_DESIGN) OUT=$(G16_OUT) THREADS=$(G16_THREADS) $(G16_SCRIPTS) $(G16_SDC)
@@ -491,10 +492,11 @@ endif
 MEND_SDC := FLOW_SDC="constraints/tester_clock/flow.sdc constraints/clocks.sdc constraints/tester_clock/interfaces.sdc" \
   MODE_SDC=constraints/tester_clock
 
-# The detailed route and ECO stages are release 2.0's. The released detailed route stage stopped in its
-# first antenna repair on release 1.1.1 (GRT-0232), as it had on release 2.0.
+# The detailed route, ECO and reconnect stages are release 2.0's. The released detailed route stage
+# stopped in its first antenna repair on release 1.1.1 (GRT-0232), as it had on release 2.0.
 MEND_SCRIPTS := SCRIPT_droute=flow/g16_droute.tcl SOURCES_droute=flow/route_report_names.tcl \
-  SCRIPT_eco=flow/g16_eco.tcl SOURCES_eco=flow/route_report_names.tcl
+  SCRIPT_eco=flow/g16_eco.tcl SOURCES_eco=flow/route_report_names.tcl \
+  SCRIPT_reconnect=flow/g16_reconnect.tcl
 V102_PATCHES := eco/csr_accept.patch
 V111_PATCHES := $(ECO_PATCHES) eco/csr_accept.patch
 
