@@ -316,13 +316,30 @@ for {set pass 0} {1} {incr pass} {
   check_apart $reports/reconnect_drc_$pass.rpt
   set others [neighbours_in_violation $reports/reconnect_drc_$pass.rpt $restored]
   puts "reconnect pass $pass: [llength $others] nets in violation with a restored wire: $others"
+  # Once every net is whole and clear of the restored wires, the antenna rule is checked. The ECO's last
+  # antenna repair is routed but not checked again, and in v102_c two nets on Metal3 were left over the
+  # ratio (635.5 and 267.4 against 200, so_v102_c). A net over it gets a diode, and the pass routes again.
+  set antennas 0
   if {![llength $names] && ![llength $others]} {
-    break
+    set antennas [check_antennas -report_file $reports/reconnect_antennas_$pass.txt]
+    puts "reconnect pass $pass: $antennas nets over the antenna ratio"
+    if {!$antennas} {
+      break
+    }
   }
   if {$pass == 5} {
-    error "reconnect: [llength $others] nets still in violation with a restored wire: $others"
+    error "reconnect: [llength $others] nets still in violation with a restored wire ($others),\
+      $antennas nets over the antenna ratio"
   }
-  if {[llength $others]} {
+  if {$antennas} {
+    # The diodes' nets are routed globally again, so the global router's state is set up first, as in
+    # the ECO's rounds.
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+    grt::set_allow_congestion 1
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    reroute $reports/reconnect_route_drc.rpt
+  } elseif {[llength $others]} {
     global_route -start_incremental
     foreach name $others {
       set net [$block findNet $name]
