@@ -311,6 +311,60 @@ round that routed the tree's nets again read -0.143 and -0.255 ns. Both worst se
 timing of ``scan_en`` from the core clock. The round's extraction found no open tree net. Its second round
 was running when this record was written.
 
+The ECO at ed60e1a: runs v102_c, v111_c and g16_h
+-------------------------------------------------
+
+The ECO stage of ed60e1a ran on the detailed routes of v102_b, v111_b and g16_g, each at 5 cores. v102_c's
+first round is the one recorded above as v102_b's at ed60e1a. On each round's own extraction, setup at
+the slow corner and hold at the fast one:
+
+.. code-block:: text
+
+   run     round               setup (TNS)          hold      cells   area um2   nets rerouted
+   v102_c  before the ECO      -0.113 (-0.196)      -0.010
+   v102_c  1                   -0.019 (-0.127)      +0.016    62038   1040248    278
+   v102_c  2                   +0.008 (0.000)       +0.016    62071   1040618     45
+   v111_c  before the ECO      -0.406 (-5.318)      -0.033
+   v111_c  1                   -0.280 (-8.554)      -0.051    61540   1034994    349
+   v111_c  2                   +0.131 (0.000)       +0.036    61565   1035554     81
+   g16_h   before the ECO      -0.724 (-24.995)     -0.032
+   g16_h   1                   -0.184 (-2.703)      -0.111    71923   1190477    465
+   g16_h   2                   +0.114 (0.000)       +0.031    71974   1191184     84
+   g16_h   electrical round    +0.114 (0.000)       +0.031            1191215
+
+v111_c's first round left -0.051 ns of hold on a path of the scan chain into an SCD pin, which the second
+round's hold repair closed. The first round made the clock inverter of the TAP's falling-edge flops an
+``sg13g2_inv_4`` in each design (v111_c: ``_65172_``).
+
+The reconnect stage then found tree nets open after the ECO in every design: 12 in v102_c, 15 in v111_c
+and 13 in g16_h, each with the pins it had in droute.odb, and restored them from there. The nets in
+violation with a restored wire (v102_c: ``clock_tap_east_feed_2_out``; v111_c:
+``u_egress.u_preempt_fifo.size_store[32]``; g16_h: ``net30406``, ``_23133_`` and ``net36133``) were
+routed again, and the second pass found no open net. The released reconnect stage stopped on v111_c
+with ``invalid command name "NULL"``: it looked the flattened name up without the backslashes that the
+database keeps before its brackets (``size_store\[32\]``). flow/g16_reconnect.tcl, the stage of these
+three designs, looks every name up in the database's own form (1d18b81).
+
+``signoff run --only slack,clocks,electrical``, each in a folder of its own, on the three final
+databases: every check passed, and each run failed only its record items, since the pending rows of
+v102_a, v111_a and g16_f were still listed.
+
+.. code-block:: text
+
+   run              setup, slow   hold, fast
+   so_v102_c_timing +0.154 ns     +0.062 ns
+   so_v111_c_timing +0.158 ns     +0.049 ns
+   so_g16_h_timing  +0.340 ns     +0.058 ns
+
+The clock-pin slew of the TAP's tree and the BIST address slew of g16_f passed in all three. The full
+run on v102_c (so_v102_c) failed its antenna check on two Metal3 nets, ``net28970`` at ``_60887_/A2``
+(ratio 635.51) and ``net28974`` at ``pin_buffer_u_bank2_u_macro_A_BIST_ADDR_1_/A`` (267.41), against
+200. The ECO's second round had repaired antennas three times (5, 4 and 2 nets over the ratio) and
+did not check the last repair again. The reconnect stage now checks the antenna rule once every net is
+whole, and while a net is over the ratio it repairs it and routes again (50d282e). The full runs on
+v111_c and g16_h had passed every check that they had reached (27 and 16) when the machine was
+replaced, and every database of these runs was lost with its build folder.
+
 What is open
 ------------
 

@@ -106,3 +106,12 @@ g16_g,eco_round_2,0.102,0.000,0.038,,,1191206,71977,register_port_mend.rst
 v111_b,eco_unsaved,0.113,0.000,0.034,,,1035574,61560,register_port_mend.rst
 g16_g,eco_unsaved,0.102,0.000,0.038,,,1191208,71977,register_port_mend.rst
 v102_b,eco_round_1_ed60e1a,-0.019,-0.127,0.016,,,1040248,62038,register_port_mend.rst
+v102_c,eco_round_2,0.008,0.000,0.016,,,1040618,62071,register_port_mend.rst
+v111_c,eco_round_1,-0.280,-8.554,-0.051,,,1034994,61540,register_port_mend.rst
+v111_c,eco_round_2,0.131,0.000,0.036,,,1035554,61565,register_port_mend.rst
+g16_h,eco_round_1,-0.184,-2.703,-0.111,,,1190477,71923,register_port_mend.rst
+g16_h,eco_round_2,0.114,0.000,0.031,,,1191184,71974,register_port_mend.rst
+g16_h,eco_electrical,0.114,0.000,0.031,,,1191215,,register_port_mend.rst
+v102_c,signoff_timing,0.154,,0.062,,,,,register_port_mend.rst
+v111_c,signoff_timing,0.158,,0.049,,,,,register_port_mend.rst
+g16_h,signoff_timing,0.340,,0.058,,,,,register_port_mend.rst
