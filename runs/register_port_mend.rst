@@ -365,6 +365,34 @@ whole, and while a net is over the ratio it repairs it and routes again (50d282e
 v111_c and g16_h had passed every check that they had reached (27 and 16) when the machine was
 replaced, and every database of these runs was lost with its build folder.
 
+Rebuilt from synthesis: runs v102_d, v111_d and g16_i
+-----------------------------------------------------
+
+The three designs were built again from synthesis at 50d282e in an empty build folder, side by side
+(``make v102-gds``, ``make v111-gds`` and ``make g16-gds`` at their released thread counts, each held to
+5 cores by ``taskset`` at first). Every stage that has run repeated the earlier runs' figures:
+
+.. code-block:: text
+
+   run     detailed route WNS   ECO round 1 (setup, hold)   ECO round 2 (setup, hold)
+   v111_d  -0.977 ns            -0.280, -0.051 ns           +0.131, +0.036 ns
+   v102_d  -0.602 ns            -0.019, +0.016 ns
+
+v111_d's reconnect stage found the same 15 open tree nets as v111_c and routed
+``u_egress.u_preempt_fifo.size_store[32]`` again. Its second pass found no open net, no net in
+violation with a restored wire, and no net over the antenna ratio, so the antenna repair of 50d282e
+did nothing there. Its reconnect.odb, final.odb, final.v and final.def are byte for byte those of
+v111_c (SHA-256 bb938a63..., cd17d9ce..., 0a16c2b3..., 58a25d8c...), so the sign-off figures of v111_c
+above belong to the same database.
+
+Three detailed routes side by side did not fit in 48 GB. v111_d's stage reached 19.3 GB in its last
+iterations, before its antenna rounds, and v102_d's 16.7 GB. v102_d's stage was stopped (SIGSTOP) for
+the rest of v111_d's, and with 1.17 GB left a guard ended g16_i's detailed route, the latest of the
+three, before the kernel could pick another. g16_i's detailed route was started again once both others
+had ended, at the lowest priority beside the ECO stages.
+
+``bash tests/run.sh`` at 50d282e, beside these runs: 26 passed, 0 failed.
+
 What is open
 ------------
 
