@@ -396,10 +396,11 @@ had ended, at the lowest priority beside the ECO stages.
 What is open
 ------------
 
-- Setup in all three designs, hold by 1 to 3 ps in releases 1.0.2 and 1.1.1, the ``tck`` tree's
-  clock-pin slew in all three, and the BIST address slew in release 2.0, as signed off on v102_a,
-  v111_a and g16_f. For release 2.0, g16_f is the second attempt at setup. The ECO in place (above) is
-  not yet run to a final database. Its reroutes must keep the wires of the tree's nets whose pins did
-  not change, since the rerouted upper tap net made the banks' clock 0.364 ns late in v102_b's first
-  round.
+- Release 1.1.1: the full sign-off run so_v111_d on v111_d had passed 27 checks, with none failed, and
+  was running drc, slack, faults and record when this record was written.
+- Release 1.0.2: v102_d repeated v102_c's ECO (+0.008 ns setup, +0.016 ns hold on the ECO's own
+  extraction) and was in its reconnect stage, the first run of the antenna repair on a design that needs
+  it. It is not signed off; signoff/pending lists so_v102_c's antenna miss.
+- Release 2.0: g16_i was in its detailed route. g16_h met timing in sign-off (so_g16_h_timing) but was
+  lost before its full run ended; signoff/pending lists so_g16_f's misses.
 - No ``--release`` run and no ``make signoff`` from a clean checkout with these designs in it.

@@ -115,3 +115,8 @@ g16_h,eco_electrical,0.114,0.000,0.031,,,1191215,,register_port_mend.rst
 v102_c,signoff_timing,0.154,,0.062,,,,,register_port_mend.rst
 v111_c,signoff_timing,0.158,,0.049,,,,,register_port_mend.rst
 g16_h,signoff_timing,0.340,,0.058,,,,,register_port_mend.rst
+v111_d,droute,-0.977,-28.518,0.029,0,0,1032027,61355,register_port_mend.rst
+v111_d,eco_round_1,-0.280,-8.554,-0.051,,,1034994,61540,register_port_mend.rst
+v111_d,eco_round_2,0.131,0.000,0.036,,,1035554,61565,register_port_mend.rst
+v102_d,droute,-0.602,-5.892,-0.008,0,0,1037639,61868,register_port_mend.rst
+v102_d,eco_round_1,-0.019,-0.127,0.016,,,1040248,62038,register_port_mend.rst

@@ -15,7 +15,7 @@ at 16 groups (256 queues) in an outline of its own. The mend gives the register 
 synchronizer that the core reset does not clear, and constraints in which shift and capture time `reg_clk`
 and `clk` from the tester's one clock, with `scan_en` free in shift (doc/plan.rst, Crossing into the core
 clock, and runs/register_port_mend.rst). Releases 1.0.2, 1.1.1 and 2.0 are each laid out anew as a design
-of its own, and none of them is signed off yet. doc/interface.rst gives the revisions and where the 16-group
+of its own, and none of them is signed off yet (see With the register port mend). doc/interface.rst gives the revisions and where the 16-group
 design differs.
 
 ![Final placement](runs/final.png)
@@ -59,29 +59,38 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
 
 ### With the register port mend
 
-Releases 1.0.2, 1.1.1 and 2.0 were each laid out once from synthesis, in runs v102_a, v111_a and g16_f
-(commits c1d5f9c and later, runs/register_port_mend.rst), and signed off in runs so_v102_a, so_v111_a and
-so_g16_f (`signoff run --record`). None of them is signed off. The misses are small in releases 1.0.2 and
-1.1.1 and are listed in signoff/pending.
+Releases 1.0.2, 1.1.1 and 2.0 are each laid out from synthesis as a design of their own, with release
+2.0's detailed route, ECO and reconnect stages (flow/g16_droute.tcl, flow/g16_eco.tcl,
+flow/g16_reconnect.tcl; runs/register_port_mend.rst). Release 1.1.1's final database is v111_d, built
+from an empty build folder at commit 50d282e and byte for byte the same as v111_c's. Its sign-off run is
+so_v111_d (`signoff run signoff/gnateater_v111.toml --record`).
 
-| target | limit | release 1.0.2 (v102_a) | release 1.1.1 (v111_a) | release 2.0 (g16_f) |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL, 28 passed; slack and clocks failed (so_v102_a) | FAIL, 28 passed; slack and clocks failed (so_v111_a) | FAIL, 26 passed; slack, electrical, clocks, crossings and record failed (so_g16_f); crossings passed after the configuration named shift (so_g16_f_crossings) |
-| setup, all four modes, slow corner, extracted | >= 0 ns | -0.257 ns in func and capture, 17 endpoints; mbist -0.008 ns (so_v102_a) | -0.115 ns in func and capture, 28 endpoints (so_v111_a) | -0.397 ns in func and capture, 102 endpoints; mbist -0.117 ns (so_g16_f) |
-| hold, all four modes, fast corner, extracted | >= 0 ns | -0.003 ns on one macro data pin (so_v102_a) | -0.001 ns on one macro data pin (so_v111_a) | +0.055 ns (so_g16_f) |
-| reg_clk to clk in shift and capture (own mode report) | timed, >= 0 ns | | | hold +0.050 ns fast, +0.360 ns slow; setup met (g16_f) |
-| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (so_v102_a) | 37 of 37 items passed (so_v111_a) | 8 pins over the slew limit, 2.598 ns against 2.507 ns (so_g16_f) |
-| clock-pin slew at typical | <= 150 ps | 154.9 ps on 8 pins of the TAP's tck tree (so_v102_a) | 160.78 ps on 8 pins of the TAP's tck tree (so_v111_a) | 160.11 ps on 8 pins of the TAP's tck tree (so_g16_f) |
-| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.591 ns slow, 1.217 ns fast (v102_a) | 2.365 ns slow, 1.110 ns fast (v111_a) | 2.519 ns slow, 1.147 ns fast (g16_f) |
-| core clock skew (own script) | <= 0.6 ns | 0.493 ns slow, 0.315 ns fast (v102_a) | 0.361 ns slow, 0.237 ns fast (v111_a) | 0.326 ns slow, 0.175 ns fast (g16_f) |
-| static IR drop at the heavier power | <= 1.6% | 0.71% VSS, 0.67% VDD (so_v102_a) | 0.70% VSS, 0.67% VDD (so_v111_a) | 0.80% (9.60 mV) at 143.41 mW (so_g16_f) |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 234.7 um; 16 chains of 488 or 489 flops, 124 lockup latches, check-scan PASS (v102_a) | 225.5 um; 16 chains of 488 or 489 flops, 95 lockup latches, check-scan PASS (v111_a) | 207.8 um; 16 chains of 543 flops, 101 lockup latches, check-scan PASS (g16_f) |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS (553 shifts), XCHECK PASS (v102_a) | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5402 (v111_a) | SCAN SHIFT PASS (607 shifts), XCHECK PASS with ID 0x474E5402 (g16_f) |
-| register port reset crossing (own bench) | pass, and fail on the released RTL | PASS | PASS | PASS |
-| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (so_v102_a) | gatesim 24 of 24 (so_v111_a) | gatesim 24 of 24 (so_g16_f) |
-| DRC, LVS, routing, antennas | no marker, match | passed (so_v102_a) | passed (so_v111_a) | passed (so_g16_f) |
-| coverage, mutants, faults | 90%; 85% and 70% | passed, faults 2 of 2 (so_v102_a) | passed, faults 4 of 4 (so_v111_a) | passed, faults 4 of 4 (so_g16_f) |
-| cells | see Size | 41,056 after synthesis | 40,985 after synthesis | 47,986 after synthesis (so_g16_f) |
+| target | limit | release 1.1.1 (v111_d) |
+|---|---|---|
+| sign-off | SIGNOFF PASS | so_v111_d had not ended when this was written: 27 checks had passed and none had failed; drc, slack, faults and record were running |
+| setup, all four modes, slow corner, extracted | >= 0 ns | so_v111_d not ended; +0.158 ns in sign-off's timing on the same database (so_v111_c_timing) |
+| hold, all four modes, fast corner, extracted | >= 0 ns | so_v111_d not ended; +0.049 ns (so_v111_c_timing) |
+| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (so_v111_d) |
+| clocks, clock-pin slew at typical | <= 150 ps | 44 of 44 items passed (so_v111_d) |
+| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.367 ns slow, 1.109 ns fast (v111_d) |
+| core clock skew (own script) | <= 0.6 ns | 0.372 ns slow, 0.241 ns fast (v111_d) |
+| static IR drop at the heavier power | <= 1.6% | 2 of 2 items passed (so_v111_d) |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.5 um; 16 chains of 488 or 489 flops, 95 lockup latches, check-scan PASS (v111_d) |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5402 (v111_d) |
+| register port reset crossing (own bench) | pass, and fail on the released RTL | PASS (tests/run.sh at 50d282e) |
+| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (so_v111_d) |
+| DRC, LVS, routing, antennas | no marker, match | LVS 12 of 12, routing 6 of 6, antenna 1 of 1 passed; DRC not ended (so_v111_d) |
+| coverage, mutants, faults | 90%; 85% and 70% | coverage 3 of 3, mutants 2 of 2 passed; faults not ended (so_v111_d) |
+| cells | see Size | 61,565 placed and routed before fill (v111_d) |
+
+Releases 1.0.2 and 2.0 are not signed off. Their ECO at ed60e1a met setup and hold in sign-off's timing
+(so_v102_c_timing: +0.154 ns setup, +0.062 ns hold; so_g16_h_timing: +0.340 and +0.058 ns, each with
+the clocks and electrical checks passed), but the full run on v102_c failed its antenna check on two
+Metal3 nets, which the reconnect stage now repairs, and those databases were lost before g16_h's full
+run ended. v102_d, the same build from an empty folder at 50d282e, had repeated v102_c's ECO (+0.008 ns setup,
++0.016 ns hold on the ECO's own extraction) and was in its reconnect stage, and g16_i in its detailed
+route, when this was written. signoff/pending lists release 1.0.2's antenna miss of so_v102_c and
+release 2.0's misses of so_g16_f, its last full run.
 
 ## Status
 
@@ -112,29 +121,16 @@ so_g16_f (`signoff run --record`). None of them is signed off. The misses are sm
   repaired hold on the 50 endpoints between them (+0.050 ns fast and +0.360 ns slow on g16_f in capture
   and shift). `scan_en` is free in shift, where it reached its farthest SE pin 4.27 ns after the port
   (g16_f). Releases 1.0.1 and 1.1 keep their RTL and constraints/ and still carry the three faults.
-- Releases 1.0.2, 1.1.1 and 2.0 are not signed off. Their sign-off runs (table above) failed on setup by
-  -0.257, -0.115 and -0.397 ns, mostly on the buffer's read word to the egress FIFOs, on hold by 1 to
-  3 ps on one macro data pin in 1.0.2 and 1.1.1, on the clock-pin slew of the TAP's `tck` tree at the
-  typical corner (about 160 ps against 150 ps on 8 pins), and in 2.0 on 8 pins over the slew limit. Every
-  ECO stage made the extracted slack worse in its first round. For release 2.0, g16_f is the second
-  attempt at setup after g16_d (-0.312 ns), and a third is open.
-- The ECO stage of the three designs (flow/g16_eco.tcl) now legalizes only new and resized cells, repairs
-  setup by resizing alone, resizes or buffers every slow stage on the extracted wires, and gives the
-  TAP's falling-edge clock an `sg13g2_inv_4`. Rebuilt from synthesis (runs v102_b, v111_b, g16_g), every
-  stage up to the detailed route repeated the earlier runs' figures exactly. In its first round the new
-  ECO took v111_b from -0.406 to -0.301 ns and g16_g from -0.724 to -0.286 ns, where the old one went to
-  -0.735 and -0.984 ns, and left every `clk`
-  path of v102_b met (+0.019 ns), but v102_b's bank data pins lost 0.245 ns of hold at the fast corner: the round's reroute, which
-  routed every net of the tree's non-default rule again, put the upper tap's net on a detour (0.162 to
-  0.416 pF) and made the banks' clock 0.364 ns late (runs/register_port_mend.rst, The ECO in place). With
-  the tree's wires kept (ed60e1a), v102_b's first round read -0.019 ns setup, on the flow's own timing of
-  `scan_en`, and +0.016 ns hold. In the second round v111_b and g16_g
-  met setup and hold on the ECO's own extraction (+0.113 and +0.102 ns setup, +0.034 and +0.038 ns
-  hold), but neither stage saved its database: OpenROAD reads its script as it runs, and the script was
-  changed under both sessions. None of these runs has been signed off, so the pending rows stay those of
-  v102_a, v111_a and g16_f.
-  Release 2.0's earlier runs are in runs/g16_flow.rst, and its worst paths of so_g16_f in
-  runs/paths_so_g16_f.txt. No `make signoff` from a clean checkout has run with these designs in it.
+- Release 1.1.1 (v111_d): built at commit 50d282e and byte for byte the same as v111_c, whose sign-off timing run passed setup (+0.158 ns), hold (+0.049 ns), clocks and electrical (so_v111_c_timing). Its full run so_v111_d had passed 27 checks, with none failed, when this was written.
+- Releases 1.0.2 and 2.0 are not signed off (see With the register port mend). The ECO stage of the
+  three designs (flow/g16_eco.tcl, ed60e1a) legalizes only new and resized cells, repairs setup by
+  resizing alone, resizes or buffers every slow stage on the extracted wires, keeps the wires of the
+  tree's nets, and gives the TAP's falling-edge clock an `sg13g2_inv_4`. The reconnect stage
+  (flow/g16_reconnect.tcl) restores the tree nets that the ECO leaves open, names nets in the database's
+  own form, and repairs antennas until none is over the ratio. Release 2.0's earlier runs are in
+  runs/g16_flow.rst. No `make signoff` from a clean checkout and no `--release` run has been made with
+  these designs in it.
+- `bash tests/run.sh` passed at commit 50d282e: 26 passed, 0 failed.
 - CI (`.ci/run`) passed on a fresh clone of commit 9b0157e with an empty HOME and build folder: 19 steps,
   1,186 s, beside the derivative's detailed route on 8 threads (run ci_13). Beside the released steps it
   runs the derivative's lock, design and bench, its saturation bench and its coverage. The derivative's
