@@ -399,8 +399,9 @@ What is open
 - Release 1.1.1: the full sign-off run so_v111_d on v111_d had passed 27 checks, with none failed, and
   was running drc, slack, faults and record when this record was written.
 - Release 1.0.2: v102_d repeated v102_c's ECO (+0.008 ns setup, +0.016 ns hold on the ECO's own
-  extraction) and was in its reconnect stage, the first run of the antenna repair on a design that needs
-  it. It is not signed off; signoff/pending lists so_v102_c's antenna miss.
+  extraction) and was in its reconnect stage. Its pass 1 found no open net and no net in violation with
+  a restored wire, found 2 nets over the antenna ratio (as so_v102_c had), and inserted 2 diodes; the
+  pass that checks them again had not run when this record was written. It is not signed off; signoff/pending lists so_v102_c's antenna miss.
 - Release 2.0: g16_i was in its detailed route. g16_h met timing in sign-off (so_g16_h_timing) but was
   lost before its full run ended; signoff/pending lists so_g16_f's misses.
 - No ``--release`` run and no ``make signoff`` from a clean checkout with these designs in it.
