@@ -94,19 +94,19 @@ gnateater_v102,bench_enqueue_preempt_gbps,6.4
 gnateater_v102,bench_express_wait_cycles,20
 gnateater_v102,bench_frame_65_gbps,4.333
 gnateater_v102,bench_frame_gbps,6.284
-gnateater_v102,cell_area_um2,1.03949e+06
+gnateater_v102,cell_area_um2,1.04066e+06
 gnateater_v102,core_area_um2,5.14586e+06
 gnateater_v102,die_area_um2,5.24666e+06
 gnateater_v102,excepted_endpoints,13612
 gnateater_v102,exceptions,13
-gnateater_v102,hold_slack_ns,-0.002889
+gnateater_v102,hold_slack_ns,0.062239
 gnateater_v102,max_delays_ns,10
 gnateater_v102,period_ns,10
-gnateater_v102,power_mw,136.036
-gnateater_v102,setup_slack_ns,-0.256616
+gnateater_v102,power_mw,136.053
+gnateater_v102,setup_slack_ns,0.153095
 gnateater_v102,synth_cells,41044
 gnateater_v102,timed_endpoints,91235
-gnateater_v102,wire_length_um,4.99456e+06
+gnateater_v102,wire_length_um,4.99141e+06
 gnateater_v111,bench_bist_cycles,20511
 gnateater_v111,bench_bist_end_ns,57881
 gnateater_v111,bench_bist_start_ns,6681
@@ -121,16 +121,16 @@ gnateater_v111,bench_enqueue_preempt_gbps,6.4
 gnateater_v111,bench_express_wait_cycles,20
 gnateater_v111,bench_frame_65_gbps,4.333
 gnateater_v111,bench_frame_gbps,6.284
-gnateater_v111,cell_area_um2,1.0342e+06
+gnateater_v111,cell_area_um2,1.03555e+06
 gnateater_v111,core_area_um2,5.14586e+06
 gnateater_v111,die_area_um2,5.24666e+06
 gnateater_v111,excepted_endpoints,13612
 gnateater_v111,exceptions,13
-gnateater_v111,hold_slack_ns,-0.001237
+gnateater_v111,hold_slack_ns,0.049016
 gnateater_v111,max_delays_ns,10
 gnateater_v111,period_ns,10
-gnateater_v111,power_mw,134.922
-gnateater_v111,setup_slack_ns,-0.115049
+gnateater_v111,power_mw,134.93
+gnateater_v111,setup_slack_ns,0.158439
 gnateater_v111,synth_cells,40973
 gnateater_v111,timed_endpoints,91119
-gnateater_v111,wire_length_um,4.89051e+06
+gnateater_v111,wire_length_um,4.87764e+06
