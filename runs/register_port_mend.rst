@@ -393,15 +393,69 @@ had ended, at the lowest priority beside the ECO stages.
 
 ``bash tests/run.sh`` at 50d282e, beside these runs: 26 passed, 0 failed.
 
+Sign-off of v102_d and v111_d, and g16_i's detailed route lost: run g16_j
+--------------------------------------------------------------------------
+
+The build folder of v102_d, v111_d and g16_i was kept, and the checkout was laid anew at 92c62fa. so_v111_d, the first full run on v111_d, had ended with the earlier session before its last checks.
+``make v102-gds`` ran v102_d's reconnect stage again from eco.odb, since the earlier session had ended
+inside it. Pass 0 restored the same 12 tree nets and routed ``clock_tap_east_feed_2_out`` again. From
+pass 1 on no net was open and none in violation with a restored wire, and the antenna check read:
+
+.. code-block:: text
+
+   pass  nets over the ratio                                          diodes inserted
+   1     net28970 (the two pins that so_v102_c named)                 2
+   2     bank_wdata[314] at place25982/A (261.06 on Metal3)           2
+   3     bank_wdata[316] at place25980/A, net25981 at a bank DIN buffer  4
+   4     none
+
+Each pass's route destroys and routes again the 23 nets with the tree's non-default rule (flow/reroute.tcl),
+and its first iteration began with 498 violations in pass 3, so each route moves wires of nets that
+were not repaired: the routes of passes 1 and 2 each put other nets over the ratio. The loop ends at the fifth
+pass with an error, and v102_d ended in its fourth. The final stage and the GDS followed.
+
+The antenna row of release 1.0.2 was taken off signoff/pending, and the two full runs were started
+side by side at ``-j 4`` each, beside g16_i's detailed route:
+
+.. code-block:: text
+
+   run        database  verdict                                    setup, slow   hold, fast   power
+   so_v102_d  v102_d    SIGNOFF PASS gnateater_v102: 30 passed     +0.153 ns     +0.062 ns    136.05 mW
+   so_v111_e  v111_d    SIGNOFF PASS gnateater_v111: 30 passed     +0.158 ns     +0.049 ns    134.93 mW
+
+In both, not applicable: frozen, rebuilt, levels and record (each run wrote its 27 figures to
+runs/signoff.csv). Every check passed: lock, design, size, structure, placement, equiv, crossings 17
+of 17, antenna, grid, power, bench 17 of 17, ir, routing, parasitics, electrical 37 of 37, slack 84
+of 84, corners, lvs 12 of 12, rtl, macros, exceptions, clocks 44 of 44, constrained, sdc, coverage,
+gatesim 24 of 24, drc 3 of 3 (density was not checked, as the run notes), mutants, goals and faults
+(4 of 4 items in so_v111_e, 2 of 2 in so_v102_d). The mutants check's one survivor is the released
+RTL's ``u_buffer.list_tail[1]`` (doc/test.rst). Each run took about 2 h 13 min. The worst paths of each
+mode are in runs/paths_so_v102_d.txt and runs/paths_so_v111_e.txt (``make path-excerpts``).
+
+Own scripts on v102_d (``make v102-own``): core clock insertion 2.591 ns slow and 1.217 ns fast, skew
+0.498 and 0.316 ns (CLOCK PASS); check-scan passed every rule, 16 chains of 488 or 489 flops with 124
+lockup latches and a longest hop of 234.7 um; SCAN SHIFT PASS (553 shifts); XCHECK PASS on the
+synthesized and the final netlist; power at the typical corner 137.39 mW in BIST against 96.41 mW of
+traffic (1.43 times).
+
+g16_i's detailed route, started again at 07:56 at 7 threads, was ended by the kernel's out-of-memory
+killer at 10:05 in its first antenna round (17.6 GB resident), while the two sign-off runs (about 7 GB
+for each run's own process, and 2 to 3.6 GB for each DRC deck) and v102_d's own scripts ran beside it.
+It was started again at 10:23 as run g16_j, with the sign-off processes given a higher out-of-memory
+score than the route. A detailed route at this size needs about 19 GB; two sign-off runs and one route
+are more than 48 GB can hold at their peaks. g16_j's detailed route ended at 12:40 with g16_g's
+figures (droute.summary.txt: -0.778 ns setup, -22.277 ns TNS, +0.033 ns hold, 71,670 cells,
+1,186,309 um2), after antenna rounds of 48, 12 and 4 nets, and its ECO stage began.
+
 What is open
 ------------
 
-- Release 1.1.1: the full sign-off run so_v111_d on v111_d had passed 27 checks, with none failed, and
-  was running drc, slack, faults and record when this record was written.
-- Release 1.0.2: v102_d repeated v102_c's ECO (+0.008 ns setup, +0.016 ns hold on the ECO's own
-  extraction) and was in its reconnect stage. Its pass 1 found no open net and no net in violation with
-  a restored wire, found 2 nets over the antenna ratio (as so_v102_c had), and inserted 2 diodes; the
-  pass that checks them again had not run when this record was written. It is not signed off; signoff/pending lists so_v102_c's antenna miss.
-- Release 2.0: g16_i was in its detailed route. g16_h met timing in sign-off (so_g16_h_timing) but was
-  lost before its full run ended; signoff/pending lists so_g16_f's misses.
+- Releases 1.0.2 and 1.1.1 are signed off (so_v102_d on v102_d, so_v111_e on v111_d). so_v111_d, the
+  first full run on v111_d, ended with the earlier session, unfinished.
+- Release 2.0: g16_j, the rebuild started again from its global route after the out-of-memory kill,
+  had ended its detailed route and was in its ECO stage when this record was written; its reconnect
+  and final stages and its sign-off have not run. g16_h met timing in sign-off (so_g16_h_timing) but was lost before its full run ended;
+  signoff/pending lists so_g16_f's misses.
+- The reconnect stage's antenna loop moves wires of nets that it does not repair, and on v102_d it
+  needed four of its five passes. A design that needs more stops there with an error.
 - No ``--release`` run and no ``make signoff`` from a clean checkout with these designs in it.

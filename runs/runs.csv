@@ -120,3 +120,7 @@ v111_d,eco_round_1,-0.280,-8.554,-0.051,,,1034994,61540,register_port_mend.rst
 v111_d,eco_round_2,0.131,0.000,0.036,,,1035554,61565,register_port_mend.rst
 v102_d,droute,-0.602,-5.892,-0.008,0,0,1037639,61868,register_port_mend.rst
 v102_d,eco_round_1,-0.019,-0.127,0.016,,,1040248,62038,register_port_mend.rst
+v102_d,eco_round_2,0.008,0.000,0.016,,,1040618,62071,register_port_mend.rst
+v102_d,signoff,0.153,,0.062,,0,1040660,,register_port_mend.rst
+v111_d,signoff,0.158,,0.049,,0,1035600,,register_port_mend.rst
+g16_j,droute,-0.778,-22.277,0.033,0,0,1186309,71670,register_port_mend.rst

@@ -15,7 +15,8 @@ at 16 groups (256 queues) in an outline of its own. The mend gives the register 
 synchronizer that the core reset does not clear, and constraints in which shift and capture time `reg_clk`
 and `clk` from the tester's one clock, with `scan_en` free in shift (doc/plan.rst, Crossing into the core
 clock, and runs/register_port_mend.rst). Releases 1.0.2, 1.1.1 and 2.0 are each laid out anew as a design
-of its own, and none of them is signed off yet (see With the register port mend). doc/interface.rst gives the revisions and where the 16-group
+of its own. Releases 1.0.2 and 1.1.1 are signed off (so_v102_d, so_v111_e); release 2.0 is not (see
+With the register port mend). doc/interface.rst gives the revisions and where the 16-group
 design differs.
 
 ![Final placement](runs/final.png)
@@ -61,36 +62,41 @@ at commit e94e8ff (clean_12), gave the same figures and is recorded in runs/eco_
 
 Releases 1.0.2, 1.1.1 and 2.0 are each laid out from synthesis as a design of their own, with release
 2.0's detailed route, ECO and reconnect stages (flow/g16_droute.tcl, flow/g16_eco.tcl,
-flow/g16_reconnect.tcl; runs/register_port_mend.rst). Release 1.1.1's final database is v111_d, built
-from an empty build folder at commit 50d282e and byte for byte the same as v111_c's. Its sign-off run is
-so_v111_d (`signoff run signoff/gnateater_v111.toml --record`).
+flow/g16_reconnect.tcl; runs/register_port_mend.rst). The final databases are v102_d (release 1.0.2)
+and v111_d (release 1.1.1), each built from an empty build folder at commit 50d282e; v111_d is byte for
+byte v111_c. Their sign-off runs are so_v102_d and so_v111_e (`signoff run signoff/gnateater_v102.toml
+--record` and `signoff run signoff/gnateater_v111.toml --record`, both at commit e2b18c9, whose flow
+and design files are those of 50d282e).
 
-| target | limit | release 1.1.1 (v111_d) |
-|---|---|---|
-| sign-off | SIGNOFF PASS | so_v111_d had not ended when this was written: 27 checks had passed and none had failed; drc, slack, faults and record were running |
-| setup, all four modes, slow corner, extracted | >= 0 ns | so_v111_d not ended; +0.158 ns in sign-off's timing on the same database (so_v111_c_timing) |
-| hold, all four modes, fast corner, extracted | >= 0 ns | so_v111_d not ended; +0.049 ns (so_v111_c_timing) |
-| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (so_v111_d) |
-| clocks, clock-pin slew at typical | <= 150 ps | 44 of 44 items passed (so_v111_d) |
-| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.367 ns slow, 1.109 ns fast (v111_d) |
-| core clock skew (own script) | <= 0.6 ns | 0.372 ns slow, 0.241 ns fast (v111_d) |
-| static IR drop at the heavier power | <= 1.6% | 2 of 2 items passed (so_v111_d) |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 225.5 um; 16 chains of 488 or 489 flops, 95 lockup latches, check-scan PASS (v111_d) |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5402 (v111_d) |
-| register port reset crossing (own bench) | pass, and fail on the released RTL | PASS (tests/run.sh at 50d282e) |
-| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (so_v111_d) |
-| DRC, LVS, routing, antennas | no marker, match | LVS 12 of 12, routing 6 of 6, antenna 1 of 1 passed; DRC not ended (so_v111_d) |
-| coverage, mutants, faults | 90%; 85% and 70% | coverage 3 of 3, mutants 2 of 2 passed; faults not ended (so_v111_d) |
-| cells | see Size | 61,565 placed and routed before fill (v111_d) |
+| target | limit | release 1.0.2 (v102_d) | release 1.1.1 (v111_d) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 30 passed (so_v102_d) | PASS, 30 passed (so_v111_e) |
+| setup, all four modes, slow corner, extracted | >= 0 ns | +0.153 ns (so_v102_d) | +0.158 ns (so_v111_e) |
+| hold, all four modes, fast corner, extracted | >= 0 ns | +0.062 ns (so_v102_d) | +0.049 ns (so_v111_e) |
+| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (so_v102_d) | 37 of 37 items passed (so_v111_e) |
+| clocks, clock-pin slew at typical | <= 150 ps | 44 of 44 items passed (so_v102_d) | 44 of 44 items passed (so_v111_e) |
+| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.591 ns slow, 1.217 ns fast (v102_d) | 2.367 ns slow, 1.109 ns fast (v111_d) |
+| core clock skew (own script) | <= 0.6 ns | 0.498 ns slow, 0.316 ns fast (v102_d) | 0.372 ns slow, 0.241 ns fast (v111_d) |
+| static IR drop at the heavier power | <= 1.6% | 2 of 2 items passed at 136.05 mW (so_v102_d) | 2 of 2 items passed at 134.93 mW (so_v111_e) |
+| heavier power case (own script) | BIST or traffic | BIST, 137.39 mW against 96.41 mW of traffic (v102_d) | BIST, 136.23 mW against 95.39 mW of traffic (v111_d) |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 234.7 um; 16 chains of 488 or 489 flops, 124 lockup latches, check-scan PASS (v102_d) | 225.5 um; 16 chains of 488 or 489 flops, 95 lockup latches, check-scan PASS (v111_d) |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5401 (v102_d) | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5402 (v111_d) |
+| register port reset crossing (own bench) | pass, and fail on the released RTL | PASS (tests/run.sh at 50d282e) | PASS (tests/run.sh at 50d282e) |
+| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the synthesized and the final netlist (v111_d) |
+| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (so_v102_d) | gatesim 24 of 24 (so_v111_e) |
+| DRC, LVS, routing, antennas | no marker, match | DRC 3 of 3, LVS 12 of 12, routing 6 of 6, antenna passed (so_v102_d) | DRC 3 of 3, LVS 12 of 12, routing 6 of 6, antenna passed (so_v111_e) |
+| equivalence and RTL comparison | pass | passed (so_v102_d) | passed (so_v111_e) |
+| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_v102_d) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_v111_e) |
+| coverage, mutants, faults | 90%; 85% and 70% | passed, faults 2 of 2 (so_v102_d) | passed, faults 4 of 4 (so_v111_e) |
+| cells | see Size | 41,044 after synthesis; 62,071 placed and routed before fill, and 8 diodes of the reconnect stage (v102_d) | 40,973 after synthesis; 61,565 placed and routed before fill (v111_d) |
 
-Releases 1.0.2 and 2.0 are not signed off. Their ECO at ed60e1a met setup and hold in sign-off's timing
-(so_v102_c_timing: +0.154 ns setup, +0.062 ns hold; so_g16_h_timing: +0.340 and +0.058 ns, each with
-the clocks and electrical checks passed), but the full run on v102_c failed its antenna check on two
-Metal3 nets, which the reconnect stage now repairs, and those databases were lost before g16_h's full
-run ended. v102_d, the same build from an empty folder at 50d282e, had repeated v102_c's ECO (+0.008 ns setup,
-+0.016 ns hold on the ECO's own extraction) and was in its reconnect stage, and g16_i in its detailed
-route, when this was written. signoff/pending lists release 1.0.2's antenna miss of so_v102_c and
-release 2.0's misses of so_g16_f, its last full run.
+Both sign-off runs report that density was not checked in their DRC. Release 2.0 is not signed off.
+Its ECO at ed60e1a met setup and hold in sign-off's timing on g16_h (so_g16_h_timing: +0.340 ns setup,
++0.058 ns hold, with the clocks and electrical checks passed), but that database was lost before its
+full run ended. Its rebuild from synthesis at 50d282e lost its detailed route to the kernel's
+out-of-memory killer (g16_i). Run g16_j routed it again with the figures of g16_g's detailed route
+(-0.778 ns setup, +0.033 ns hold, 71,670 cells), and was in its ECO stage when this was written.
+signoff/pending lists release 2.0's misses of so_g16_f, its last full run.
 
 ## Status
 
@@ -121,15 +127,19 @@ release 2.0's misses of so_g16_f, its last full run.
   repaired hold on the 50 endpoints between them (+0.050 ns fast and +0.360 ns slow on g16_f in capture
   and shift). `scan_en` is free in shift, where it reached its farthest SE pin 4.27 ns after the port
   (g16_f). Releases 1.0.1 and 1.1 keep their RTL and constraints/ and still carry the three faults.
-- Release 1.1.1 (v111_d): built at commit 50d282e and byte for byte the same as v111_c, whose sign-off timing run passed setup (+0.158 ns), hold (+0.049 ns), clocks and electrical (so_v111_c_timing). Its full run so_v111_d had passed 27 checks, with none failed, when this was written.
-- Releases 1.0.2 and 2.0 are not signed off (see With the register port mend). The ECO stage of the
+- Releases 1.0.2 and 1.1.1 are signed off: so_v102_d on v102_d ended in `SIGNOFF PASS gnateater_v102:
+  30 passed` (+0.153 ns setup, +0.062 ns hold), and so_v111_e on v111_d in `SIGNOFF PASS
+  gnateater_v111: 30 passed` (+0.158 ns, +0.049 ns), each with frozen, rebuilt, levels and record not
+  applicable. Neither is a `--release` run.
+- Release 2.0 is not signed off (see With the register port mend). The ECO stage of the
   three designs (flow/g16_eco.tcl, ed60e1a) legalizes only new and resized cells, repairs setup by
   resizing alone, resizes or buffers every slow stage on the extracted wires, keeps the wires of the
   tree's nets, and gives the TAP's falling-edge clock an `sg13g2_inv_4`. The reconnect stage
   (flow/g16_reconnect.tcl) restores the tree nets that the ECO leaves open, names nets in the database's
-  own form, and repairs antennas until none is over the ratio. Release 2.0's earlier runs are in
-  runs/g16_flow.rst. No `make signoff` from a clean checkout and no `--release` run has been made with
-  these designs in it.
+  own form, and repairs antennas until none is over the ratio, for at most five passes: v102_d needed
+  four, since each pass's route moves wires of nets that it does not repair. Release 2.0's earlier runs
+  are in runs/g16_flow.rst. No `make signoff` from a clean checkout and no `--release` run has been made
+  with these designs in it.
 - `bash tests/run.sh` passed at commit 50d282e: 26 passed, 0 failed.
 - CI (`.ci/run`) passed on a fresh clone of commit 9b0157e with an empty HOME and build folder: 19 steps,
   1,186 s, beside the derivative's detailed route on 8 threads (run ci_13). Beside the released steps it
