@@ -7,7 +7,7 @@ robin in each group, a token bucket per group, a port shaper driven by the radio
 IEEE 802.3br frame preemption. It is one flat block in IHP SG13G2 at 100 MHz at the slow corner, with
 12 SRAM macros, full scan in 16 chains, an IEEE 1149.1 TAP and a March C- memory BIST.
 
-Five releases exist, and two of them are signed off. Release 1.0.1 is revision 1 at 8 groups (128
+Five releases exist, and four of them are signed off. Release 1.0.1 is revision 1 at 8 groups (128
 queues). Release 1.1 is revision 2, in which the five frame drop counters saturate at 0xFFFFFFFF and `ID`
 reads 0x474E5402, built from release 1.0.1 as a functional ECO on its final database. Releases 1.0.2 and
 1.1.1 are releases 1.0.1 and 1.1 with the register port mend, and release 2.0 is revision 2 with the mend
