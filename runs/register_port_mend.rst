@@ -445,7 +445,9 @@ It was started again at 10:23 as run g16_j, with the sign-off processes given a 
 score than the route. A detailed route at this size needs about 19 GB; two sign-off runs and one route
 are more than 48 GB can hold at their peaks. g16_j's detailed route ended at 12:40 with g16_g's
 figures (droute.summary.txt: -0.778 ns setup, -22.277 ns TNS, +0.033 ns hold, 71,670 cells,
-1,186,309 um2), after antenna rounds of 48, 12 and 4 nets, and its ECO stage began.
+1,186,309 um2), after antenna rounds of 48, 12 and 4 nets, and its ECO stage began. The ECO's
+starting point (-0.724 ns setup, -24.995 ns TNS, -0.032 ns hold) and its first round (-0.184 ns,
+-2.703 ns, -0.111 ns hold, 71,923 cells, 1,190,477 um2, 465 nets routed again) are g16_h's.
 
 What is open
 ------------

@@ -124,3 +124,4 @@ v102_d,eco_round_2,0.008,0.000,0.016,,,1040618,62071,register_port_mend.rst
 v102_d,signoff,0.153,,0.062,,0,1040660,,register_port_mend.rst
 v111_d,signoff,0.158,,0.049,,0,1035600,,register_port_mend.rst
 g16_j,droute,-0.778,-22.277,0.033,0,0,1186309,71670,register_port_mend.rst
+g16_j,eco_round_1,-0.184,-2.703,-0.111,,,1190477,71923,register_port_mend.rst
