@@ -447,7 +447,10 @@ are more than 48 GB can hold at their peaks. g16_j's detailed route ended at 12:
 figures (droute.summary.txt: -0.778 ns setup, -22.277 ns TNS, +0.033 ns hold, 71,670 cells,
 1,186,309 um2), after antenna rounds of 48, 12 and 4 nets, and its ECO stage began. The ECO's
 starting point (-0.724 ns setup, -24.995 ns TNS, -0.032 ns hold) and its first round (-0.184 ns,
--2.703 ns, -0.111 ns hold, 71,923 cells, 1,190,477 um2, 465 nets routed again) are g16_h's.
+-2.703 ns, -0.111 ns hold, 71,923 cells, 1,190,477 um2, 465 nets routed again) are g16_h's, and so
+are its second round (+0.114 ns, 0.000 ns, +0.031 ns hold, 71,974 cells, 84 nets routed again) and its
+electrical round (+0.114 ns, +0.031 ns, 1,191,215 um2). The ECO stage ended at 14:35 and the
+reconnect stage began.
 
 What is open
 ------------
@@ -455,8 +458,8 @@ What is open
 - Releases 1.0.2 and 1.1.1 are signed off (so_v102_d on v102_d, so_v111_e on v111_d). so_v111_d, the
   first full run on v111_d, ended with the earlier session, unfinished.
 - Release 2.0: g16_j, the rebuild started again from its global route after the out-of-memory kill,
-  had ended its detailed route and was in its ECO stage when this record was written; its reconnect
-  and final stages and its sign-off have not run. g16_h met timing in sign-off (so_g16_h_timing) but was lost before its full run ended;
+  had ended its detailed route and its ECO (g16_h's figures) and was in its reconnect stage when this
+  record was written; its final stage and its sign-off have not run. g16_h met timing in sign-off (so_g16_h_timing) but was lost before its full run ended;
   signoff/pending lists so_g16_f's misses.
 - The reconnect stage's antenna loop moves wires of nets that it does not repair, and on v102_d it
   needed four of its five passes. A design that needs more stops there with an error.
