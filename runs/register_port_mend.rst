@@ -449,8 +449,10 @@ figures (droute.summary.txt: -0.778 ns setup, -22.277 ns TNS, +0.033 ns hold, 71
 starting point (-0.724 ns setup, -24.995 ns TNS, -0.032 ns hold) and its first round (-0.184 ns,
 -2.703 ns, -0.111 ns hold, 71,923 cells, 1,190,477 um2, 465 nets routed again) are g16_h's, and so
 are its second round (+0.114 ns, 0.000 ns, +0.031 ns hold, 71,974 cells, 84 nets routed again) and its
-electrical round (+0.114 ns, +0.031 ns, 1,191,215 um2). The ECO stage ended at 14:35 and the
-reconnect stage began.
+electrical round (+0.114 ns, +0.031 ns, 1,191,215 um2). The ECO stage ended at 14:35. The reconnect
+stage restored the 13 tree nets that it had restored on g16_h and routed ``net30406``, ``_23133_`` and
+``net36133`` again; its pass 1 found no open net, no net in violation with a restored wire and no net
+over the antenna ratio. The final stage and the GDS followed (final.odb SHA-256 ea4607ca...).
 
 What is open
 ------------
@@ -458,8 +460,9 @@ What is open
 - Releases 1.0.2 and 1.1.1 are signed off (so_v102_d on v102_d, so_v111_e on v111_d). so_v111_d, the
   first full run on v111_d, ended with the earlier session, unfinished.
 - Release 2.0: g16_j, the rebuild started again from its global route after the out-of-memory kill,
-  had ended its detailed route and its ECO (g16_h's figures) and was in its reconnect stage when this
-  record was written; its final stage and its sign-off have not run. g16_h met timing in sign-off (so_g16_h_timing) but was lost before its full run ended;
+  has its final database (its ECO with g16_h's figures, no net over the antenna ratio after the
+  reconnect stage); its full sign-off run has not been made, and signoff/pending still lists so_g16_f's
+  three misses, which so_g16_h_timing passed on g16_h. g16_h met timing in sign-off (so_g16_h_timing) but was lost before its full run ended;
   signoff/pending lists so_g16_f's misses.
 - The reconnect stage's antenna loop moves wires of nets that it does not repair, and on v102_d it
   needed four of its five passes. A design that needs more stops there with an error.

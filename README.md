@@ -96,7 +96,8 @@ Its ECO at ed60e1a met setup and hold in sign-off's timing on g16_h (so_g16_h_ti
 full run ended. Its rebuild from synthesis at 50d282e lost its detailed route to the kernel's
 out-of-memory killer (g16_i). Run g16_j routed it again with the figures of g16_g's detailed route
 (-0.778 ns setup, +0.033 ns hold, 71,670 cells) and g16_h's ECO (+0.114 ns setup, +0.031 ns hold
-on the ECO's own extraction), and was in its reconnect stage when this was written.
+on the ECO's own extraction); its reconnect stage left no net open or over the antenna ratio, and
+its final database has had no full sign-off run.
 signoff/pending lists release 2.0's misses of so_g16_f, its last full run.
 
 ## Status
