@@ -454,6 +454,11 @@ stage restored the 13 tree nets that it had restored on g16_h and routed ``net30
 ``net36133`` again; its pass 1 found no open net, no net in violation with a restored wire and no net
 over the antenna ratio. The final stage and the GDS followed (final.odb SHA-256 ea4607ca...).
 
+so_g16_j_timing (``--only slack,clocks,electrical``, -j 14, 8 minutes) on g16_j: setup +0.340 ns, hold
++0.058 ns, every clock and electrical item passed; the only failures were the pending rows of so_g16_f,
+"nothing fails under the pending row" for each of slack, clocks and electrical. signoff/pending, which
+held only those three rows, was removed.
+
 What is open
 ------------
 
@@ -461,9 +466,12 @@ What is open
   first full run on v111_d, ended with the earlier session, unfinished.
 - Release 2.0: g16_j, the rebuild started again from its global route after the out-of-memory kill,
   has its final database (its ECO with g16_h's figures, no net over the antenna ratio after the
-  reconnect stage); its full sign-off run has not been made, and signoff/pending still lists so_g16_f's
-  three misses, which so_g16_h_timing passed on g16_h. g16_h met timing in sign-off (so_g16_h_timing) but was lost before its full run ended;
-  signoff/pending lists so_g16_f's misses.
+  reconnect stage). ``signoff run signoff/gnateater_g16.toml --only slack,clocks,electrical`` on it
+  (so_g16_j_timing, -j 14) passed every design item: setup +0.340 ns at the slow corner, hold +0.058 ns
+  at the fast one, 44 clock items and 37 electrical items, as so_g16_h_timing had on g16_h. It failed
+  only the three pending rows of so_g16_f, which the check asks to remove, so signoff/pending was
+  removed with them. Release 2.0's full sign-off run on g16_j has not been made, and release 2.0 is
+  not signed off.
 - The reconnect stage's antenna loop moves wires of nets that it does not repair, and on v102_d it
   needed four of its five passes. A design that needs more stops there with an error.
 - No ``--release`` run and no ``make signoff`` from a clean checkout with these designs in it.

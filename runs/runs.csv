@@ -127,3 +127,4 @@ g16_j,droute,-0.778,-22.277,0.033,0,0,1186309,71670,register_port_mend.rst
 g16_j,eco_round_1,-0.184,-2.703,-0.111,,,1190477,71923,register_port_mend.rst
 g16_j,eco_round_2,0.114,0.000,0.031,,,1191184,71974,register_port_mend.rst
 g16_j,eco_electrical,0.114,0.000,0.031,,,1191215,,register_port_mend.rst
+g16_j,signoff_timing,0.340,,0.058,,,,,register_port_mend.rst

@@ -97,8 +97,9 @@ full run ended. Its rebuild from synthesis at 50d282e lost its detailed route to
 out-of-memory killer (g16_i). Run g16_j routed it again with the figures of g16_g's detailed route
 (-0.778 ns setup, +0.033 ns hold, 71,670 cells) and g16_h's ECO (+0.114 ns setup, +0.031 ns hold
 on the ECO's own extraction); its reconnect stage left no net open or over the antenna ratio, and
-its final database has had no full sign-off run.
-signoff/pending lists release 2.0's misses of so_g16_f, its last full run.
+its final database has had no full sign-off run. On it, `signoff run signoff/gnateater_g16.toml --only
+slack,clocks,electrical` (so_g16_j_timing) passed every design item, +0.340 ns setup and +0.058 ns hold,
+and failed only the pending rows of so_g16_f's misses, which were then removed with signoff/pending.
 
 ## Status
 
