@@ -470,8 +470,12 @@ What is open
   (so_g16_j_timing, -j 14) passed every design item: setup +0.340 ns at the slow corner, hold +0.058 ns
   at the fast one, 44 clock items and 37 electrical items, as so_g16_h_timing had on g16_h. It failed
   only the three pending rows of so_g16_f, which the check asks to remove, so signoff/pending was
-  removed with them. Release 2.0's full sign-off run on g16_j has not been made, and release 2.0 is
-  not signed off.
+  removed with them. Release 2.0's full run on g16_j (``signoff run signoff/gnateater_g16.toml
+  --record``, so_g16_j, -j 14, started at commit 9668c19) had passed 25 checks in 23 minutes, with none
+  failed, when this record was written (lock, design, size, structure, placement, antenna, equiv,
+  bench, grid, crossings, parasitics, electrical, slack, corners, coverage, macros, exceptions, clocks,
+  constrained, sdc, rtl, gatesim, power, routing, mutants); lvs, ir, drc, faults, goals and record had
+  not ended. Release 2.0 is not signed off.
 - The reconnect stage's antenna loop moves wires of nets that it does not repair, and on v102_d it
   needed four of its five passes. A design that needs more stops there with an error.
 - No ``--release`` run and no ``make signoff`` from a clean checkout with these designs in it.

@@ -100,6 +100,7 @@ on the ECO's own extraction); its reconnect stage left no net open or over the a
 its final database has had no full sign-off run. On it, `signoff run signoff/gnateater_g16.toml --only
 slack,clocks,electrical` (so_g16_j_timing) passed every design item, +0.340 ns setup and +0.058 ns hold,
 and failed only the pending rows of so_g16_f's misses, which were then removed with signoff/pending.
+The full run so_g16_j had passed 25 checks, with none failed, and had not ended when this was written.
 
 ## Status
 
