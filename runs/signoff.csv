@@ -67,19 +67,19 @@ gnateater_g16,bench_enqueue_preempt_gbps,6.4
 gnateater_g16,bench_express_wait_cycles,20
 gnateater_g16,bench_frame_65_gbps,4.333
 gnateater_g16,bench_frame_gbps,6.284
-gnateater_g16,cell_area_um2,1.18924e+06
+gnateater_g16,cell_area_um2,1.19122e+06
 gnateater_g16,core_area_um2,5.35792e+06
 gnateater_g16,die_area_um2,5.46078e+06
 gnateater_g16,excepted_endpoints,17196
 gnateater_g16,exceptions,13
-gnateater_g16,hold_slack_ns,0.05545
+gnateater_g16,hold_slack_ns,0.057759
 gnateater_g16,max_delays_ns,10
 gnateater_g16,period_ns,10
-gnateater_g16,power_mw,143.414
-gnateater_g16,setup_slack_ns,-0.39743
+gnateater_g16,power_mw,143.475
+gnateater_g16,setup_slack_ns,0.340091
 gnateater_g16,synth_cells,47986
 gnateater_g16,timed_endpoints,102648
-gnateater_g16,wire_length_um,5.89945e+06
+gnateater_g16,wire_length_um,5.91026e+06
 gnateater_v102,bench_bist_cycles,20511
 gnateater_v102,bench_bist_end_ns,57881
 gnateater_v102,bench_bist_start_ns,6681
