@@ -477,11 +477,10 @@ Release 2.0 at 16 groups
 
 Release 2.0 is the same design at 16 groups and 256 queues, in a larger outline of its own. Its ports,
 modes, TAP, IDCODE, instructions and register formats are those above, and so are the port budgets and
-resets. This section gives what differs, from the final database of run g16_f, its sign-off run so_g16_f
-and our scripts on it. Release 2.0 is not signed off (README, Status), so these figures describe the best
-routed database so far.
+resets. This section gives what differs, from release 2.0's final database (run g16_j), its sign-off run
+so_g16_k, which ended in SIGNOFF PASS, and our scripts on it.
 
-The die of g16_f is 2,855.04 x 1,912.68 um, with the core inset as in release 1.0.1 by 10.08 um on the west
+The die of g16_j is 2,855.04 x 1,912.68 um, with the core inset as in release 1.0.1 by 10.08 um on the west
 and east and 11.34 um on the north and south. The west and east pins keep their order and move north by
 37.8 um with the bank block, and the south pins keep their positions. The supply grid has the same layers,
 widths and pitches, and its five taps a rail sit at the same shares of the edges.
@@ -489,8 +488,8 @@ widths and pitches, and its five taps a rail sit at the same shares of the edges
 .. include:: pin_map_g16.rst
    :end-before: .. supply taps
 
-The tap currents below are those of sign-off's static IR analysis of so_g16_f at the power of concurrent
-BIST (143.4 mW), where the worst drop was 9.60 mV (0.80%). At 1.25 times that power it is 12.0 mV, 1.00%
+The tap currents below are those of sign-off's static IR analysis of so_g16_k at the power of concurrent
+BIST (143.5 mW), where the worst drop was 9.60 mV (0.80%). At 1.25 times that power it is 12.0 mV, 1.00%
 of 1.2 V, against the specification's 24 mV.
 
 .. include:: pin_map_g16.rst
@@ -501,14 +500,14 @@ Clock and test
 --------------
 
 The clock enters at the same southwest corner, and the trunk reaches the same regions of the floorplan.
-Our clock script on g16_f read an insertion delay of 2.519 ns at the slow corner and 1.147 ns at the fast
-corner, with skew of 0.326 ns and 0.175 ns over all 8,736 sinks.
+Our clock script on g16_j read an insertion delay of 2.519 ns at the slow corner and 1.139 ns at the fast
+corner, with skew of 0.349 ns and 0.174 ns over all 8,736 sinks.
 
 The 16 chains hold 543 flops each, so a load takes 543 shift cycles, 21.72 us at 40 ns. There are 8,688
 scan flops, the TAP's 192 flops on ``tck`` are not scanned, and 101 lockup latches sit where a chain
-changes clock-tree branch (``flow/check_scan.tcl`` on g16_f, longest hop 207.8 um). The scan shift through
-every chain and the four-state check passed on g16_f's final netlist, the latter with ``ID`` 0x474E5402.
+changes clock-tree branch (``flow/check_scan.tcl`` on g16_j, longest hop 207.8 um). The scan shift through
+every chain and the four-state check passed on g16_j's final netlist, the latter with ``ID`` 0x474E5402.
 
 BIST runs as in release 1.0.1, since the memories and sequencers are the same. The bench measured 20,511
-cycles from the first access to done read through the TAP (``+test=mbist``, run so_g16_f), and the
-bench's runs, BIST with a planted fault among them, passed on g16_f's final netlist (gatesim, so_g16_f).
+cycles from the first access to done read through the TAP (``+test=mbist``, run so_g16_k), and the
+bench's runs, BIST with a planted fault among them, passed on g16_j's final netlist (gatesim, so_g16_k).

@@ -2038,7 +2038,9 @@ The release's tree read 0.177 ns of skew at the same stage (cts_9). After the tr
 On the extracted wires of g16_f's final database the clock script read 2.519 ns of insertion and 0.326 ns
 of skew at the slow corner, and 1.147 ns and 0.175 ns at the fast corner, within the limits of 3.0 ns and
 0.6 ns (runs/register_port_mend.rst). Release 1.0.1 read 2.496 ns and 0.407 ns at the slow corner
-(clocks_final_10), so the larger outline cost 23 ps of insertion.
+(clocks_final_10), so the larger outline cost 23 ps of insertion. On release 2.0's final database
+(g16_j, signed off by so_g16_k) the script read 2.519 ns and 0.349 ns at the slow corner, and 1.139 ns and
+0.174 ns at the fast corner.
 
 Power grid at 16 groups
 -----------------------
@@ -2075,4 +2077,6 @@ derivative's sign-off configuration takes its power sources from them.
 
 On g16_f's final database sign-off's static analysis at the power of concurrent BIST (143.4 mW) read a
 worst drop of 9.60 mV, 0.80%, against the limit of 1.6% at that power (so_g16_f). Our power script gave
-145.04 mW for BIST against 104.03 mW for the traffic workload, so BIST stays the heavier case (1.39 times).
+145.04 mW for BIST against 104.03 mW for the traffic workload, so BIST stays the heavier case (1.39 times). On
+g16_j, release 2.0's final database, so_g16_k read the same worst drop, 9.60 mV (0.80%) at 143.5 mW, and
+our power script gave 144.91 mW for BIST against 103.99 mW for traffic (1.39 times).

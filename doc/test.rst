@@ -73,9 +73,9 @@ In scan mode:
 
 * ``rst_n`` and ``reg_rst_n`` must be held high while shifting, because they reset the flops directly.
 * ``scan_en`` is high for shift and low for capture. It must settle at the port at least 5.5 ns before the
-  next tester clock edge. On g16_f's final database at the slow corner it reached its farthest SE pin
-  4.27 ns after the port (``make timing-report`` in shift), and shift leaves it free, so sign-off times
-  these paths against its 18 ns budget.
+  next tester clock edge. On the final database of release 2.0 (run g16_j) at the slow corner it
+  reached its farthest scan enable pin 4.28 ns after the port (``make timing-report`` in shift; 4.27 ns
+  on run g16_f), and shift leaves it free, so sign-off times these paths against its 18 ns budget.
 * ``clk`` and ``reg_clk`` are pulsed from one tester clock. In shift both are pulsed at 40 ns. In capture
   ``clk`` is pulsed at 10 ns and ``reg_clk`` only together with a ``clk`` pulse, at most once in 40 ns.
   Chains run across both domains, and the lockup latches cover the skew between their trees.
@@ -452,5 +452,7 @@ released bench let through in the copy for queue 179, fails in admission.
 On g16_f's final database the 16 chains hold 543 flops each, 8,688 scan flops in all, with 101 lockup
 latches and a longest hop of 207.8 um (``flow/check_scan.tcl``). The scan shift through every chain (607
 shifts) and the four-state check after reset passed on its final netlist, and the bench's BIST runs
-passed on it in sign-off's gatesim (so_g16_f), with 20,511 cycles from the first access to done. The
-TAP, its instructions and the BIST are those of release 1.1.
+passed on it in sign-off's gatesim (so_g16_f), with 20,511 cycles from the first access to done. Release
+2.0's final database, g16_j, has the same chains, lockup latches and longest hop, and the same checks
+passed on it (``make g16-own``; gatesim in so_g16_k, with 20,511 cycles). The TAP, its instructions and
+the BIST are those of release 1.1.

@@ -459,23 +459,67 @@ so_g16_j_timing (``--only slack,clocks,electrical``, -j 14, 8 minutes) on g16_j:
 "nothing fails under the pending row" for each of slack, clocks and electrical. signoff/pending, which
 held only those three rows, was removed.
 
+Sign-off of release 2.0: so_g16_k, and the release runs of all three
+---------------------------------------------------------------------
+
+The build folder of the previous session was kept, and the checkout was laid anew at 62fd1c0. so_g16_j
+had ended with that session after 26 checks had passed and none had failed; its lvs, drc, faults,
+goals and record had not ended. Nothing in the build was redone: ``make g16-picture`` and ``make g16-own``
+found every stage's key unchanged and ran only their own steps.
+
+so_g16_k (``signoff run signoff/gnateater_g16.toml --record``, -j 14, at 62fd1c0, 16:46 to 18:45) on
+g16_j ended in ``SIGNOFF PASS gnateater_g16: 30 passed; not applicable: frozen, rebuilt, levels,
+record``. Its figures: setup +0.340 ns at the slow corner, hold +0.058 ns at the fast corner, power
+143.47 mW on ``+test=mbist`` at the typical corner, static drop 0.749% on VDD and 0.800% on VSS (9.60 mV),
+47,986 cells after synthesis, 1,191,215 um2 of cells, 5.91 m of wire. Its DRC was the last check to end,
+at 6,855 s, and noted that density was not checked. runs/paths_so_g16_k.txt holds its worst paths
+(``make path-excerpts``).
+
+The release runs (``signoff run signoff/gnateater_NAME.toml --release``) judged the same databases and
+compared their figures with runs/signoff.csv (record, 29 of 29 items each):
+
+=========  ==========  =========  ===========  ==========================================================
+run        database    commit     -j, time     verdict
+=========  ==========  =========  ===========  ==========================================================
+rel_v102   v102_d      62fd1c0    6, 68 min    ``SIGNOFF PASS gnateater_v102: 31 passed``
+rel_v111   v111_d      62fd1c0    8, 43 min    ``SIGNOFF PASS gnateater_v111: 31 passed``
+rel_g16    g16_j       6993905    6, 58 min    ``SIGNOFF PASS gnateater_g16: 31 passed``
+=========  ==========  =========  ===========  ==========================================================
+
+Each had frozen, rebuilt and levels not applicable, and the figures of its ``--record`` run: +0.153 ns
+and +0.062 ns, +0.158 ns and +0.049 ns, +0.340 ns and +0.058 ns. rel_g16's DRC ended at 3,189 s, against
+6,855 s in so_g16_k, which had run beside rel_v102 and rel_v111.
+
+Our scripts on g16_j (``make g16-own``, 18:49 to 20:00, beside rel_v111, rel_g16 and tests/run.sh):
+
+- clock report, every sink (8,736: 8,604 flops, 100 lockup latches, 32 macro clock pins): insertion
+  2.519 ns slow and 1.139 ns fast, skew 0.349 ns and 0.174 ns, CLOCK PASS at both corners;
+- check_scan on final.odb: every rule passed; 16 chains of 543 flops, 101 lockup latches, longest hop
+  207.8 um (chain 2);
+- SCAN SHIFT PASS (607 shifts) and XCHECK PASS on the synthesized and the final netlist, ``ID``
+  0x474E5402;
+- power at the typical corner on extracted wires: traffic 103.99 mW, BIST 144.91 mW, BIST the heavier
+  by 1.39 times, PASS;
+- SATURATION PASS on the synthesized and on the final netlist.
+
+``make timing-report REPORT_STAGE=final`` on g16_j (the flow's own extraction, which reads +0.133 ns
+setup and +0.035 ns hold where sign-off reads +0.340 ns and +0.058 ns) gave the tester-clock paths: hold
+on the 50 ``reg_clk`` to ``clk`` endpoints +0.051 ns fast and +0.360 ns slow in capture and shift, and
+``scan_en`` in shift at its farthest scan enable pin 4.28 ns after the port at the slow corner, with
+16.59 ns of setup slack against its 18 ns budget.
+
+``bash tests/run.sh`` at 6993905 (run tests_k, on 7 cores beside rel_g16 and ``make g16-own``):
+26 passed, 0 failed, in 31 minutes. ``make pin-map`` wrote doc/pin_map_g16.rst again from g16_j and the
+tap currents of so_g16_k (119.57 mA on VDD, 119.58 mA on VSS).
+
 What is open
 ------------
 
-- Releases 1.0.2 and 1.1.1 are signed off (so_v102_d on v102_d, so_v111_e on v111_d). so_v111_d, the
-  first full run on v111_d, ended with the earlier session, unfinished.
-- Release 2.0: g16_j, the rebuild started again from its global route after the out-of-memory kill,
-  has its final database (its ECO with g16_h's figures, no net over the antenna ratio after the
-  reconnect stage). ``signoff run signoff/gnateater_g16.toml --only slack,clocks,electrical`` on it
-  (so_g16_j_timing, -j 14) passed every design item: setup +0.340 ns at the slow corner, hold +0.058 ns
-  at the fast one, 44 clock items and 37 electrical items, as so_g16_h_timing had on g16_h. It failed
-  only the three pending rows of so_g16_f, which the check asks to remove, so signoff/pending was
-  removed with them. Release 2.0's full run on g16_j (``signoff run signoff/gnateater_g16.toml
-  --record``, so_g16_j, -j 14, started at commit 9668c19) had passed 25 checks in 23 minutes, with none
-  failed, when this record was written (lock, design, size, structure, placement, antenna, equiv,
-  bench, grid, crossings, parasitics, electrical, slack, corners, coverage, macros, exceptions, clocks,
-  constrained, sdc, rtl, gatesim, power, routing, mutants); lvs, ir, drc, faults, goals and record had
-  not ended. Release 2.0 is not signed off.
+- Releases 1.0.2, 1.1.1 and 2.0 are signed off, each by a ``--record`` run (so_v102_d, so_v111_e,
+  so_g16_k) and a ``--release`` run (rel_v102, rel_v111, rel_g16).
 - The reconnect stage's antenna loop moves wires of nets that it does not repair, and on v102_d it
   needed four of its five passes. A design that needs more stops there with an error.
-- No ``--release`` run and no ``make signoff`` from a clean checkout with these designs in it.
+- No ``make signoff`` from a clean checkout with these designs in it. v102_d and v111_d were built from
+  an empty build folder at 50d282e; g16_j was built from synthesis at 50d282e, and its detailed route was
+  started again from its global-route database after the out-of-memory kill of g16_i.
+- Sign-off's DRC notes on all three that density was not checked.

@@ -128,3 +128,7 @@ g16_j,eco_round_1,-0.184,-2.703,-0.111,,,1190477,71923,register_port_mend.rst
 g16_j,eco_round_2,0.114,0.000,0.031,,,1191184,71974,register_port_mend.rst
 g16_j,eco_electrical,0.114,0.000,0.031,,,1191215,,register_port_mend.rst
 g16_j,signoff_timing,0.340,,0.058,,,,,register_port_mend.rst
+g16_j,signoff,0.340,,0.058,,0,1191215,,register_port_mend.rst
+rel_v102,signoff,0.153,,0.062,,0,1040662,,register_port_mend.rst
+rel_v111,signoff,0.158,,0.049,,0,1035554,,register_port_mend.rst
+rel_g16,signoff,0.340,,0.058,,0,1191215,,register_port_mend.rst

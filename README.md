@@ -7,7 +7,7 @@ robin in each group, a token bucket per group, a port shaper driven by the radio
 IEEE 802.3br frame preemption. It is one flat block in IHP SG13G2 at 100 MHz at the slow corner, with
 12 SRAM macros, full scan in 16 chains, an IEEE 1149.1 TAP and a March C- memory BIST.
 
-Five releases exist, and four of them are signed off. Release 1.0.1 is revision 1 at 8 groups (128
+Five releases exist, and all five are signed off. Release 1.0.1 is revision 1 at 8 groups (128
 queues). Release 1.1 is revision 2, in which the five frame drop counters saturate at 0xFFFFFFFF and `ID`
 reads 0x474E5402, built from release 1.0.1 as a functional ECO on its final database. Releases 1.0.2 and
 1.1.1 are releases 1.0.1 and 1.1 with the register port mend, and release 2.0 is revision 2 with the mend
@@ -15,9 +15,8 @@ at 16 groups (256 queues) in an outline of its own. The mend gives the register 
 synchronizer that the core reset does not clear, and constraints in which shift and capture time `reg_clk`
 and `clk` from the tester's one clock, with `scan_en` free in shift (doc/plan.rst, Crossing into the core
 clock, and runs/register_port_mend.rst). Releases 1.0.2, 1.1.1 and 2.0 are each laid out anew as a design
-of its own. Releases 1.0.2 and 1.1.1 are signed off (so_v102_d, so_v111_e); release 2.0 is not (see
-With the register port mend). doc/interface.rst gives the revisions and where the 16-group
-design differs.
+of its own, and signed off (so_v102_d, so_v111_e and so_g16_k; see With the register port mend).
+doc/interface.rst gives the revisions and where the 16-group design differs.
 
 ![Final placement](runs/final.png)
 
@@ -64,43 +63,42 @@ Releases 1.0.2, 1.1.1 and 2.0 are each laid out from synthesis as a design of th
 2.0's detailed route, ECO and reconnect stages (flow/g16_droute.tcl, flow/g16_eco.tcl,
 flow/g16_reconnect.tcl; runs/register_port_mend.rst). The final databases are v102_d (release 1.0.2)
 and v111_d (release 1.1.1), each built from an empty build folder at commit 50d282e; v111_d is byte for
-byte v111_c. Their sign-off runs are so_v102_d and so_v111_e (`signoff run signoff/gnateater_v102.toml
---record` and `signoff run signoff/gnateater_v111.toml --record`, both at commit e2b18c9, whose flow
-and design files are those of 50d282e).
+byte v111_c. Release 2.0's is g16_j, built from synthesis at 50d282e and routed again from its global
+route after the kernel's out-of-memory killer ended the first detailed route (g16_i). Their sign-off
+runs are so_v102_d, so_v111_e and so_g16_k (`signoff run signoff/gnateater_NAME.toml --record`, at
+commits e2b18c9 and 62fd1c0, whose flow and design files are those of 50d282e; 62fd1c0 has no
+signoff/pending). The release runs rel_v102, rel_v111 and rel_g16 (`signoff run
+signoff/gnateater_NAME.toml --release`, at 62fd1c0 and 6993905) judged the same databases, and
+compared their figures with runs/signoff.csv.
 
-| target | limit | release 1.0.2 (v102_d) | release 1.1.1 (v111_d) |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 30 passed (so_v102_d) | PASS, 30 passed (so_v111_e) |
-| setup, all four modes, slow corner, extracted | >= 0 ns | +0.153 ns (so_v102_d) | +0.158 ns (so_v111_e) |
-| hold, all four modes, fast corner, extracted | >= 0 ns | +0.062 ns (so_v102_d) | +0.049 ns (so_v111_e) |
-| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (so_v102_d) | 37 of 37 items passed (so_v111_e) |
-| clocks, clock-pin slew at typical | <= 150 ps | 44 of 44 items passed (so_v102_d) | 44 of 44 items passed (so_v111_e) |
-| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.591 ns slow, 1.217 ns fast (v102_d) | 2.367 ns slow, 1.109 ns fast (v111_d) |
-| core clock skew (own script) | <= 0.6 ns | 0.498 ns slow, 0.316 ns fast (v102_d) | 0.372 ns slow, 0.241 ns fast (v111_d) |
-| static IR drop at the heavier power | <= 1.6% | 2 of 2 items passed at 136.05 mW (so_v102_d) | 2 of 2 items passed at 134.93 mW (so_v111_e) |
-| heavier power case (own script) | BIST or traffic | BIST, 137.39 mW against 96.41 mW of traffic (v102_d) | BIST, 136.23 mW against 95.39 mW of traffic (v111_d) |
-| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 234.7 um; 16 chains of 488 or 489 flops, 124 lockup latches, check-scan PASS (v102_d) | 225.5 um; 16 chains of 488 or 489 flops, 95 lockup latches, check-scan PASS (v111_d) |
-| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5401 (v102_d) | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5402 (v111_d) |
-| register port reset crossing (own bench) | pass, and fail on the released RTL | PASS (tests/run.sh at 50d282e) | PASS (tests/run.sh at 50d282e) |
-| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the synthesized and the final netlist (v111_d) |
-| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (so_v102_d) | gatesim 24 of 24 (so_v111_e) |
-| DRC, LVS, routing, antennas | no marker, match | DRC 3 of 3, LVS 12 of 12, routing 6 of 6, antenna passed (so_v102_d) | DRC 3 of 3, LVS 12 of 12, routing 6 of 6, antenna passed (so_v111_e) |
-| equivalence and RTL comparison | pass | passed (so_v102_d) | passed (so_v111_e) |
-| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_v102_d) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_v111_e) |
-| coverage, mutants, faults | 90%; 85% and 70% | passed, faults 2 of 2 (so_v102_d) | passed, faults 4 of 4 (so_v111_e) |
-| cells | see Size | 41,044 after synthesis; 62,071 placed and routed before fill, and 8 diodes of the reconnect stage (v102_d) | 40,973 after synthesis; 61,565 placed and routed before fill (v111_d) |
+| target | limit | release 1.0.2 (v102_d) | release 1.1.1 (v111_d) | release 2.0 (g16_j) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 30 passed (so_v102_d); `--release`: PASS, 31 passed (rel_v102) | PASS, 30 passed (so_v111_e); `--release`: PASS, 31 passed (rel_v111) | PASS, 30 passed (so_g16_k); `--release`: PASS, 31 passed (rel_g16) |
+| setup, all four modes, slow corner, extracted | >= 0 ns | +0.153 ns (so_v102_d) | +0.158 ns (so_v111_e) | +0.340 ns (so_g16_k) |
+| hold, all four modes, fast corner, extracted | >= 0 ns | +0.062 ns (so_v102_d) | +0.049 ns (so_v111_e) | +0.058 ns (so_g16_k) |
+| slew, capacitance, fanout | Liberty limits | 37 of 37 items passed (so_v102_d) | 37 of 37 items passed (so_v111_e) | 37 of 37 items passed (so_g16_k) |
+| clocks, clock-pin slew at typical | <= 150 ps | 44 of 44 items passed (so_v102_d) | 44 of 44 items passed (so_v111_e) | 44 of 44 items passed (so_g16_k) |
+| core clock insertion delay (own script, every sink) | <= 3.0 ns | 2.591 ns slow, 1.217 ns fast (v102_d) | 2.367 ns slow, 1.109 ns fast (v111_d) | 2.519 ns slow, 1.139 ns fast (g16_j) |
+| core clock skew (own script) | <= 0.6 ns | 0.498 ns slow, 0.316 ns fast (v102_d) | 0.372 ns slow, 0.241 ns fast (v111_d) | 0.349 ns slow, 0.174 ns fast (g16_j) |
+| static IR drop at the heavier power | <= 1.6% | 2 of 2 items passed at 136.05 mW (so_v102_d) | 2 of 2 items passed at 134.93 mW (so_v111_e) | 2 of 2 items passed at 143.47 mW (so_g16_k) |
+| heavier power case (own script) | BIST or traffic | BIST, 137.39 mW against 96.41 mW of traffic (v102_d) | BIST, 136.23 mW against 95.39 mW of traffic (v111_d) | BIST, 144.91 mW against 103.99 mW of traffic (g16_j) |
+| scan hop and balance | <= 250 um except into a lockup, within 2 flops | 234.7 um; 16 chains of 488 or 489 flops, 124 lockup latches, check-scan PASS (v102_d) | 225.5 um; 16 chains of 488 or 489 flops, 95 lockup latches, check-scan PASS (v111_d) | 207.8 um; 16 chains of 543 flops, 101 lockup latches, check-scan PASS (g16_j) |
+| scan flush and four-state reset (own scripts) | pass | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5401 (v102_d) | SCAN SHIFT PASS (553 shifts), XCHECK PASS with ID 0x474E5402 (v111_d) | SCAN SHIFT PASS (607 shifts), XCHECK PASS with ID 0x474E5402 (g16_j) |
+| register port reset crossing (own bench) | pass, and fail on the released RTL | PASS (tests/run.sh at 50d282e and 6993905) | PASS (tests/run.sh at 50d282e and 6993905) | PASS (tests/run.sh at 50d282e and 6993905) |
+| drop counters saturate (own saturation bench) | revision 2 | not in revision 1 | SATURATION PASS on the synthesized and the final netlist (v111_d) | SATURATION PASS on the synthesized and the final netlist (g16_j) |
+| BIST and every bench run on the routed netlist | pass | gatesim 24 of 24 (so_v102_d) | gatesim 24 of 24 (so_v111_e) | gatesim 24 of 24 (so_g16_k) |
+| DRC, LVS, routing, antennas | no marker, match | DRC 3 of 3, LVS 12 of 12, routing 6 of 6, antenna passed (so_v102_d) | DRC 3 of 3, LVS 12 of 12, routing 6 of 6, antenna passed (so_v111_e) | DRC 3 of 3, LVS 12 of 12, routing 6 of 6, antenna passed (so_g16_k) |
+| equivalence and RTL comparison | pass | passed (so_v102_d) | passed (so_v111_e) | passed (so_g16_k) |
+| enqueue and dequeue rate, cut-through latency, BIST cycles | >= 6.4 Gb/s; <= 16 cycles; < 50,000 | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_v102_d) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_v111_e) | 6.400 and 6.402 Gb/s; 14 cycles; 20,511 (so_g16_k) |
+| coverage, mutants, faults | 90%; 85% and 70% | passed, faults 2 of 2 (so_v102_d) | passed, faults 4 of 4 (so_v111_e) | passed, faults 4 of 4 (so_g16_k) |
+| cells | see Size | 41,044 after synthesis; 62,071 placed and routed before fill, and 8 diodes of the reconnect stage (v102_d) | 40,973 after synthesis; 61,565 placed and routed before fill (v111_d) | 47,986 after synthesis; 71,974 placed and routed before fill (g16_j) |
 
-Both sign-off runs report that density was not checked in their DRC. Release 2.0 is not signed off.
-Its ECO at ed60e1a met setup and hold in sign-off's timing on g16_h (so_g16_h_timing: +0.340 ns setup,
-+0.058 ns hold, with the clocks and electrical checks passed), but that database was lost before its
-full run ended. Its rebuild from synthesis at 50d282e lost its detailed route to the kernel's
-out-of-memory killer (g16_i). Run g16_j routed it again with the figures of g16_g's detailed route
-(-0.778 ns setup, +0.033 ns hold, 71,670 cells) and g16_h's ECO (+0.114 ns setup, +0.031 ns hold
-on the ECO's own extraction); its reconnect stage left no net open or over the antenna ratio, and
-its final database has had no full sign-off run. On it, `signoff run signoff/gnateater_g16.toml --only
-slack,clocks,electrical` (so_g16_j_timing) passed every design item, +0.340 ns setup and +0.058 ns hold,
-and failed only the pending rows of so_g16_f's misses, which were then removed with signoff/pending.
-The full run so_g16_j had passed 25 checks, with none failed, and had not ended when this was written.
+All three sign-off runs report that density was not checked in their DRC. Release 2.0's ECO at ed60e1a
+had met setup and hold in sign-off's timing on g16_h (so_g16_h_timing), but that database was lost
+before its full run ended, and the rebuild's first full run so_g16_j ended with its session after 26
+checks had passed and none had failed. so_g16_k, the full run on g16_j at commit 62fd1c0 (-j 14,
+1 h 59 min, its DRC the last check to end, at 6,855 s), ended in `SIGNOFF PASS gnateater_g16: 30
+passed; not applicable: frozen, rebuilt, levels, record`.
 
 ## Status
 
@@ -128,23 +126,29 @@ The full run so_g16_j had passed 25 checks, with none failed, and had not ended 
   the core reset does not clear. tests/reset_crossing fails on the released RTL, where the load enable of
   the held fields moved at 717 ns between `reg_clk` edges, and passes on the three mended sources. Shift
   and capture time `reg_clk` and `clk` from one tester clock (constraints/tester_clock), and the flow
-  repaired hold on the 50 endpoints between them (+0.050 ns fast and +0.360 ns slow on g16_f in capture
-  and shift). `scan_en` is free in shift, where it reached its farthest SE pin 4.27 ns after the port
-  (g16_f). Releases 1.0.1 and 1.1 keep their RTL and constraints/ and still carry the three faults.
-- Releases 1.0.2 and 1.1.1 are signed off: so_v102_d on v102_d ended in `SIGNOFF PASS gnateater_v102:
-  30 passed` (+0.153 ns setup, +0.062 ns hold), and so_v111_e on v111_d in `SIGNOFF PASS
-  gnateater_v111: 30 passed` (+0.158 ns, +0.049 ns), each with frozen, rebuilt, levels and record not
-  applicable. Neither is a `--release` run.
-- Release 2.0 is not signed off (see With the register port mend). The ECO stage of the
-  three designs (flow/g16_eco.tcl, ed60e1a) legalizes only new and resized cells, repairs setup by
+  repaired hold on the 50 endpoints between them (+0.050 ns fast and +0.360 ns slow on g16_f, +0.051 ns
+  and +0.360 ns on g16_j, in capture and shift, `make timing-report` on the final database). `scan_en` is
+  free in shift, where it reached its farthest scan enable pin 4.27 ns after the port on g16_f and
+  4.28 ns on g16_j. Releases 1.0.1 and 1.1 keep their RTL and constraints/ and still carry the three
+  faults.
+- Releases 1.0.2, 1.1.1 and 2.0 are signed off: so_v102_d on v102_d ended in `SIGNOFF PASS
+  gnateater_v102: 30 passed` (+0.153 ns setup, +0.062 ns hold), so_v111_e on v111_d in `SIGNOFF PASS
+  gnateater_v111: 30 passed` (+0.158 ns, +0.049 ns), and so_g16_k on g16_j in `SIGNOFF PASS
+  gnateater_g16: 30 passed` (+0.340 ns, +0.058 ns), each with frozen, rebuilt, levels and record not
+  applicable. The `--release` runs on the same databases, rel_v102, rel_v111 and rel_g16, each ended
+  in `SIGNOFF PASS ...: 31 passed; not applicable: frozen, rebuilt, levels`, record being the 31st.
+  Every own script passed on g16_j (`make g16-own`: clock report, check-scan, scan shift, four-state
+  check, power, saturation bench on both netlists), as on v102_d and v111_d.
+- The ECO stage of the three designs (flow/g16_eco.tcl, ed60e1a) legalizes only new and resized cells, repairs setup by
   resizing alone, resizes or buffers every slow stage on the extracted wires, keeps the wires of the
   tree's nets, and gives the TAP's falling-edge clock an `sg13g2_inv_4`. The reconnect stage
   (flow/g16_reconnect.tcl) restores the tree nets that the ECO leaves open, names nets in the database's
   own form, and repairs antennas until none is over the ratio, for at most five passes: v102_d needed
   four, since each pass's route moves wires of nets that it does not repair. Release 2.0's earlier runs
-  are in runs/g16_flow.rst. No `make signoff` from a clean checkout and no `--release` run has been made
-  with these designs in it.
-- `bash tests/run.sh` passed at commit 50d282e: 26 passed, 0 failed.
+  are in runs/g16_flow.rst. No `make signoff` from a clean checkout has been made with these designs
+  in it: v102_d and v111_d were each built from an empty build folder at 50d282e, and g16_j from
+  synthesis at 50d282e with its detailed route started again from its global route.
+- `bash tests/run.sh` passed at commit 6993905: 26 passed, 0 failed (run tests_k, 31 minutes on 7 cores).
 - CI (`.ci/run`) passed on a fresh clone of commit 9b0157e with an empty HOME and build folder: 19 steps,
   1,186 s, beside the derivative's detailed route on 8 threads (run ci_13). Beside the released steps it
   runs the derivative's lock, design and bench, its saturation bench and its coverage. The derivative's
@@ -159,9 +163,9 @@ register port's address decode to them along the control RAMs.
 
 ![Release 2.0 placement](runs/g16_final.png)
 
-Release 2.0's final database (g16_f) in the colours of the first picture: the same macros in an outline
-2% longer on each side, with the scheduler's added groups in the band between the control row and the
-bank block.
+Release 2.0's final database (g16_j, `make g16-picture`) in the colours of the first picture: the same
+macros in an outline 2% longer on each side, with the scheduler's added groups in the band between the
+control row and the bank block.
 
 ## Size
 
