@@ -19,6 +19,9 @@ Release 1.1 is an ECO on final_10 that keeps the pins, the supply taps, the outl
 this note holds for it as well. It has a sign-off of its own, and its figures go in the README and in the
 run record "Release 1.1: saturating drop counters and ID revision 2, as an ECO".
 
+Releases 1.0.2 and 1.1.1, which carry the register port mend, and release 2.0 at 16 groups have sections of
+their own at the end of this note.
+
 The pin and tap tables are generated, and ``make pin-map`` rewrites them from a final database and the tap
 currents of a sign-off run. The make variables ``PIN_MAP_DB``, ``PIN_MAP_RUN``, ``PIN_MAP_IR`` and
 ``PIN_MAP_IR_RUN`` name the inputs and their runs. The tables below were written from final_10 and the
@@ -450,12 +453,16 @@ over every mode and corner. Sign-off does not measure the specification's insert
 the clock script that does passes both at both corners (run clocks_final_10). Our own scripts also pass on
 final_10: the scan check (16 chains of 487 or 488 flops, 159 lockup latches, longest hop 225.9 um), the
 scan shift through every chain, the four-state check on the synthesized and final netlists, and the power
-comparison above. The release run release_1_0_1 (``signoff run --release`` on final_10) had not ended when
-this note was written, and final_10 has not been rebuilt by ``make signoff`` from an empty build folder.
+comparison above. The release run release_1_0_1 (``signoff run --release`` on final_10, commit 9636dec)
+ended in SIGNOFF PASS with 31 checks passed, and run clean_12, one ``make signoff`` from a fresh clone and an
+empty build folder, rebuilt final_10 and release 1.1's final database byte for byte (README, Status).
 
 These items are open:
 
-* Release 1.1's sign-off on its ECO database is in progress, and no figure of release 1.1 is given here.
+* Releases 1.0.1 and 1.1 keep the register port's front end and constraints in which a core reset can
+  load a register access's held fields partly with a new request, shift and capture time ``reg_clk`` as
+  a clock unrelated to ``clk``, and ``scan_en`` is held constant in every mode, so its budget times no
+  path. Releases 1.0.2 and 1.1.1 (below) carry the mend.
 * The chip's IR budget from its pads to our taps, and how the 2% is split between chip and block, are not
   given in our specification and are not known to us.
 
@@ -471,6 +478,28 @@ These figures are estimates or were not checked:
 * ``make views`` on final_10 read every view back in a fresh session and reported a port's arrival, and
   ``flow/check_abstract.tcl`` passed the abstract LEF on its outline, signal pins, supply pins,
   obstructions and the empty TopMetal2.
+
+Releases 1.0.2 and 1.1.1
+========================
+
+Releases 1.0.2 and 1.1.1 are releases 1.0.1 and 1.1 with the register port mend: acceptance reads a
+``done`` synchronizer that the core reset does not clear, and the mode constraints time ``reg_clk`` and
+``clk`` in shift and capture from the tester's one clock, with ``scan_en`` free in shift (Test modes,
+above). Each was laid out anew from synthesis, with final databases v102_d and v111_d, and signed off by
+so_v102_d and so_v111_e and by the release runs rel_v102 and rel_v111 (README, With the register port
+mend).
+
+Their outline, pins, supply taps and top-metal shapes are those of final_10: ``make pin-map`` on each final
+database wrote the tables above again, and they differ from them only in the tap currents. The totals are
+113.36 mA on VDD and 113.37 mA on VSS (v102_d, rel_v102) and 112.45 mA and 112.44 mA (v111_d, rel_v111),
+against 112.88 mA of record_101. Sign-off's static IR analysis read a worst drop of 8.49 mV (0.71%) at
+136.05 mW on v102_d and 8.45 mV (0.70%) at 134.93 mW on v111_d.
+
+The clock trees are built anew. Our clock script read insertion delays of 2.591 ns (slow) and 1.217 ns
+(fast) with skew of 0.498 ns and 0.316 ns on v102_d, and 2.367 ns and 1.109 ns with 0.372 ns and 0.241 ns
+on v111_d. The chains hold 488 or 489 flops, with 124 lockup latches and a longest hop of 234.7 um on v102_d
+and 95 latches and 225.5 um on v111_d (``flow/check_scan.tcl``), so a load takes 489 shift cycles, 19.56 us
+at 40 ns. The scan shift through every chain and the four-state check passed on both final netlists.
 
 Release 2.0 at 16 groups
 ========================
