@@ -434,7 +434,8 @@ eligible and port credit remains. If the rest of the preemptable frame has not r
 wait lasts until 64 more bytes of it, or its end, have.
 
 The block sends one cell per slot, 6.4 Gb/s of cells, on either channel alone. The bench measured 6.400 Gb/s
-on each (``+test=workload`` at commit 89ba01a).
+on each (``+test=workload`` at commit 89ba01a). With both channels busy each mCRC beat takes a cycle of the
+wire, so with full cells the rate falls below one cell per slot by those cycles.
 
 ACM port
 ========
@@ -661,15 +662,16 @@ Memories 0 to 7 are the buffer banks, 8 the link RAM, 9 the queue head table, 10
 the deficit table. A first failing address has the width of its memory's address and is padded with zeros.
 ``SCAN_MODE`` and ``BIST_RUN`` capture their current value and take their new value on the falling edge of
 ``tck`` in Update-DR, as the instruction does in Update-IR. After
-``trst_n`` or in Test-Logic-Reset, IDCODE is selected and test mode, run and loop are 0.
+``trst_n`` or in Test-Logic-Reset, IDCODE is selected and test mode, run and loop are 0. Bits 11:1 of IDCODE
+are 0, which is no JEDEC manufacturer code.
 
 Writing run from 0 to 1 starts March C- on all 12 memories at once. From then on BIST owns the memories until
-the next core reset, even after it is done. Done rises when every memory has finished one run, and pass
-shows with done only if no memory has failed. With run and loop both set, each memory repeats its March run
-until one of them is cleared, and a failure once recorded is kept. Writing run from 0 to 1 again starts a new
-run with a clear record, but only once done is high and every memory has stopped. At any other time that
-edge is ignored. BIST starts only when the core has seen the run bit at 0 since its last reset, so a core
-reset with run still set does not start it again.
+the next core reset, even after it is done. Done rises when every memory has finished one run, and pass shows
+with done only if no memory has failed. With run and loop both set, each memory repeats its March run until
+one of them is cleared, and a failure once recorded is kept. Writing run from 0 to 1 again starts a new run
+with a clear record, but only once done is high and every memory has stopped, and done and pass read 0 until
+it ends. At any other time that edge is ignored. BIST starts only when the core has seen the run bit at 0
+since its last reset, so a core reset with run still set does not start it again.
 
 Done, pass and the fail bits cross from ``clk`` to ``tck`` separately, so pass is shown only while no fail
 bit is seen, and a pass is never shown with a failure present. In loop mode a new failure can read for one
